@@ -29,8 +29,10 @@ The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for exam
      - Sign-off keeps the window of the requirements (the last symbol). The grid is sized for the
        heaviest burst, and the project's own IR and current-density run also covers the symbol-2
        burst and the BIST phases at the same limits.
-     - ``test=workload`` prints both windows (``peak_*`` and ``sym2_*``). The own IR run on the
-       symbol-2 and BIST windows comes with the first routed chip.
+     - ``test=workload`` prints both windows (``peak_*`` and ``sym2_*``). ``make grid-ir`` on the
+       routed chip of run r08 passes in the symbol-2 window (149.4 mW, worst drop 1.379% on VDD
+       against 1.6%, worst current 19.4% of the LEF limit against 56%) and in the BIST phases;
+       the macro power in it is an estimate from the SRAMs' typical-only Liberty.
    * - 2
      - high
      - Macro power was counted twice, once from the Liberty clock-pin energies (91.8 pJ per read and
@@ -38,7 +40,9 @@ The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for exam
      - Macro power comes from the Liberty alone, with the activity of ``MEN``, ``WEN`` and ``REN``
        from the workload.
      - Power report of the workload, compared with access counts times the Liberty energy of one
-       macro. Comes with the first routed chip.
+       macro. The sign-off power check passes on the routed chips of runs r07 and r08 (an
+       estimate on the SRAMs' typical-only models); the comparison with access counts times one
+       macro's energy has not been made.
    * - 3
      - high
      - BIST started over SPI during a burst raises ``BIST_EN`` while the FFT reads the symbol
@@ -47,7 +51,7 @@ The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for exam
        refused with ``STATUS.BIST_REFUSED``. ``MEN`` and ``BIST_MEN`` are low in the cycle before
        and after each ``BIST_EN`` edge.
      - ``test=bist`` (request in mid-burst refused, reports unchanged; full BIST passes). BIST on
-       the final netlist comes with the first routed chip.
+       the final netlist passes in ``gatesim`` on the routed chips of runs r07 and r08.
    * - 4
      - medium
      - March C- at one access per cycle writes 110.9 pJ per macro per cycle, more than any macro
@@ -120,7 +124,8 @@ The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for exam
        1.4 ns at the slow corner on about 860 macro inputs.
      - The clock offset is derived from the hold tables plus uncertainty and OCV (specification,
        section Timing budgets) and checked at both corners.
-     - Sign-off hold at slow and fast. Comes with the first routed chip.
+     - Sign-off hold at slow and fast: met at every macro input on the routed chips of runs r07
+       and r08 (r08 misses hold at 12 endpoints, the worst on the sample inputs ``held_word``).
    * - 13
      - high
      - Raising ``spi_csn`` right after a write cleared the request toggle and held data before the

@@ -403,6 +403,69 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   estimate_parasitics -placement
 }
 
+# test-mode latency of the sample tree
+# With test_mode set, the sample clock mux passes core_clk from a leaf of the
+# core tree into the tree built for smp_clk. In run r07 its port registers were
+# then clocked 1.8 ns ahead of the mean of the core_clk port registers in the
+# shift mode (limit 1.2 ns). Delay cells go in front of the mux's core_clk input
+# until the registers below it would reach the register target in test mode
+# too. The delay lies on the test path only. The test-mode latency is the
+# arrival at that input plus the tree below the mux, which is measured from
+# smp_clk: register mean less the arrival at the functional input.
+proc clock_arrival {iterm clock_name scene} {
+  set clock [sta::find_clock $clock_name]
+  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ (\\S+) \\S+ $clock_name (\[v^\]) \\(clock prop\\)" [$path tag] -> path_scene edge]} {
+      continue
+    }
+    if {$path_scene ne $scene} {
+      continue
+    }
+    set time [expr {([$path arrival] - [$clock time [expr {$edge eq "^" ? "rise" : "fall"}]]) * 1e9}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+set test_mux [$block findInst u_core.u_smp_clock_mux.u_mux]
+set test_input [$test_mux findITerm A1]
+set functional_input [$test_mux findITerm A0]
+set sample_registers {}
+foreach name [dict keys $register_pins] {
+  set latency [clock_arrival [$block findITerm $name] smp_clk slow]
+  if {$latency ne ""} {
+    lappend sample_registers [$block findITerm $name]
+  }
+}
+if {[llength $sample_registers] == 0} {
+  error "no smp_clk registers found"
+}
+set test_delay_count 0
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  sta::worst_slack_cmd max
+  set below [expr {[mean [lmap iterm $sample_registers {clock_arrival $iterm smp_clk slow}]] - [clock_arrival $functional_input smp_clk slow]}]
+  set test_latency [expr {[clock_latency $test_input slow] + $below}]
+  set need [expr {$target - $test_latency}]
+  puts [format "sample tree in test mode: %.3f ns, %.3f ns short of the target" $test_latency $need]
+  set cell [delay_step $need]
+  if {$need < $balance_tolerance || $cell eq ""} {
+    break
+  }
+  insert_buffer -net [[$test_input getNet] getName] \
+    -load_pins [list [$test_input getName]] \
+    -buffer_cell $cell \
+    -location [load_location $test_input] \
+    -buffer_name clock_test_delay_[incr test_delay_count]
+  estimate_parasitics -placement
+}
+puts "test-mode delay cells ahead of the sample clock mux: $test_delay_count"
+
 # clock pin slew
 # A few registers hang on a branching net of the tree, far from its buffer.
 # Each clock pin whose slew at the slow corner is over the limit gets its own
@@ -432,7 +495,7 @@ global_connect
 # clock report
 sta::worst_slack_cmd max
 set handle [open $report_dir/cts.txt w]
-puts $handle [format "target register latency ns %.3f\ndelay cells %d\n" $target $delay_count]
+puts $handle [format "target register latency ns %.3f\ndelay cells %d\ntest-mode delay cells %d\n" $target $delay_count $test_delay_count]
 puts $handle [format "%-44s %5s %8s %8s %8s %8s %8s %8s" branch sinks slow_min slow_mean slow_max fast_min fast_mean fast_max]
 dict for {branch iterms} $register_branches {
   set line [format "%-44s %5d" $branch [llength $iterms]]

@@ -20,7 +20,10 @@ set hold_buffer_percent 20
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# test_mode is freed as in the resize stage, since the tree moved its loads.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # setup and hold at both corners

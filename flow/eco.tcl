@@ -15,7 +15,10 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set diode_cell sg13g2_antennanp
 set setup_margin 0.1
 set hold_margin 0.05
+set slew_margin 20
+set cap_margin 20
 set route_end_iteration 64
+set antenna_rounds 3
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 
@@ -55,37 +58,73 @@ extract
 set summary [list [timing_summary "routed"]]
 puts [lindex $summary end]
 
-# cell and net state before the repair
+proc iterm_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# cells before the repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {$iterm getName}]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
 
 # repair
-# The report outputs keep their hold check out of this session, as in the
-# tree repair, because two corners in one session mix the rpt_clk latency.
+# test_mode is freed for repair_design, as in the earlier stages. The report
+# outputs keep their hold check out of this session, as in the tree repair,
+# because two corners in one session mix the rpt_clk latency.
 remove_fillers
-global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -verbose -setup_margin $setup_margin -repair_tns 100
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 repair_timing -hold -verbose -hold_margin $hold_margin
 
+# hold endpoints that repair_timing leaves
+# Run r08: the sample inputs held_word[*] missed hold by up to 0.90 ns at
+# every corner after three delay cells, while the flow's hold repair stopped
+# on them with setup slack of over 100 ns to spare. Each register input that
+# still misses gets a delay cell in front of it, pass by pass.
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_passes 8
+set hold_count 0
+for {set pass 0} {$pass < $hold_passes} {incr pass} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[$block findITerm $name] eq "NULL"} {
+      continue
+    }
+    lappend pins $name
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    insert_buffer -net [[$iterm getNet] getName] \
+      -load_pins [list $name] \
+      -buffer_cell $hold_cell \
+      -location [iterm_location $iterm] \
+      -buffer_name eco_hold_[incr hold_count]
+  }
+  puts "eco: hold pass $pass, [llength $pins] delay cells"
+}
+puts "eco: $hold_count delay cells on hold endpoints"
+
 # legalization of new and resized cells only
 set locked {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
   }
 }
 detailed_placement
@@ -93,68 +132,53 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts "eco: $changed new or resized cells"
 
-# wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
+# routing again
+# The router reads the wires of a routed database back wrongly in a fresh
+# session: on the routed chip of run r07, with nothing changed, one pass over
+# it reported 495,480 markers, mostly on Metal1 and Metal2, and the
+# incremental global route of the first version of this stage left 464,470.
+# The placement is kept and every signal and clock wire of the core is routed
+# again from a new global route. Nets between a pad and its bond pad keep
+# their wires.
+proc pad_only {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isPad] && [$master getName] ne "bondpad_70x70"} {
+      return 0
     }
   }
+  return 1
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {SIGNAL CLOCK} && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set touched $name $net
-  }
-}
-
-# The router reads back a path that starts at an extended point, as it writes
-# at off-grid macro pins, as a diagonal and stops (DRT-1010) once such a net
-# lies in a region that it routes again. Those nets are routed afresh.
-proc has_extended_point {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-  return 0
-}
-set extended 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]] && [has_extended_point [$net getWire]]} {
-    dict set touched [$net getName] $net
-    incr extended
-  }
-}
-puts "eco: $extended nets with extended points"
 set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![pad_only $net]} {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 \
+  -congestion_report_file $report_dir/eco_congestion.rpt \
+  -verbose
 global_connect
 
 # detailed route and antennas
 filler_placement $filler_cells
+check_placement -verbose
 global_connect
 set route_options [list \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/eco_drc.rpt \
+  -drc_report_iter_step 1 \
   -verbose 1]
 detailed_route {*}$route_options
-if {[check_antennas]} {
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $diode_cell
   filler_placement $filler_cells
@@ -163,12 +187,29 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $report_dir/eco_antennas.txt
 
+# checks
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set drc [open $report_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+}
+
 # timing after the eco
 extract
 lappend summary [timing_summary "eco"]
 set handle [open $report_dir/eco.txt w]
 puts $handle [join $summary \n]
+puts $handle "new or resized cells $changed"
 puts $handle "nets routed again $rerouted"
+puts $handle "unrouted nets $unrouted"
+puts $handle "router violations $violations"
 close $handle
 
 write_db $build_dir/6_1_eco.odb

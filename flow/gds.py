@@ -118,7 +118,10 @@ print(f"seal ring {seal.bbox()}")
 
 # fill
 # Activ and GatPoly fill stays clear of every cell, and metal fill of the pads
-# and, below Metal5, of the SRAMs. Metal1 fill goes only over core fillers,
+# and, below Metal5, of the SRAMs. Metal2 to Metal5 fill also goes over the I/O
+# fillers between the pads, kept clear of their own metal: in run r07 the kit's
+# density deck found Metal2 at 29.6% of the die against a minimum of 35%, and
+# the pad ring is a fifth of the die. Metal1 fill goes only over core fillers,
 # where it sits between the rails, so its grid follows the rows.
 micron = round(1 / layout.dbu)
 
@@ -139,12 +142,14 @@ def kind_of(name):
         return "filler"
     if name.startswith("RM_IHPSG13_"):
         return "macro"
-    if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")):
+    if name.startswith("sg13g2_Filler"):
+        return "iofiller"
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "bondpad_")):
         return "pad"
     return "logic"
 
 
-outlines = {"logic": pya.Region(), "filler": pya.Region(), "pad": pya.Region(), "macro": pya.Region()}
+outlines = {"logic": pya.Region(), "filler": pya.Region(), "pad": pya.Region(), "iofiller": pya.Region(), "macro": pya.Region()}
 for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
     if name.startswith("VIA_"):
@@ -204,14 +209,18 @@ add_fill("GatPoly", 5, gatpoly, device_keepout)
 # to fill and space to drawn metal
 # The second pass puts narrow boxes along the preferred direction into the
 # gaps between routed wires, where the first leaves none.
+# A third pass puts the smallest legal squares (1 um, 0.45 um from drawn metal
+# and other fill, against the kit's 0.42) into what is left: in run r07 the
+# kit's density deck found Metal2 at 29.6% of the die (minimum 35%) and ten
+# 800 um windows of Metal2 and three of Metal3 under 25% over the logic.
 metals = [
-    ("Metal1", 8, ["logic", "pad", "macro"], [(2.0, 2.4, 0.6, 0.45)]),
-    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.6, 0.6)]),
-    ("Metal3", 30, ["pad", "macro"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.6, 0.6)]),
-    ("Metal4", 50, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.6, 0.6)]),
-    ("Metal5", 67, ["pad"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.6, 0.6)]),
-    ("TopMetal1", 126, ["pad"], [(10.0, 5.0, 3.0, 4.9)]),
-    ("TopMetal2", 134, ["pad"], [(5.0, 10.0, 3.0, 4.9)]),
+    ("Metal1", 8, ["logic", "pad", "iofiller", "macro"], [(2.0, 2.4, 0.6, 0.45)]),
+    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
+    ("Metal3", 30, ["pad", "macro"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
+    ("Metal4", 50, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
+    ("Metal5", 67, ["pad"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
+    ("TopMetal1", 126, ["pad", "iofiller"], [(10.0, 5.0, 3.0, 4.9)]),
+    ("TopMetal2", 134, ["pad", "iofiller"], [(5.0, 10.0, 3.0, 4.9)]),
 ]
 for name, number, blocked, passes in metals:
     shapes = drawn(number, [masters[cell].cell_index() for kind in blocked for cell in cell_names[kind]])

@@ -15,9 +15,12 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 set congestion_iterations 50
 set hold_margin 0.05
-# Routed wires came out up to 18% over the global-route capacitance on a few
-# long nets, so slew and capacitance are repaired with that margin.
-set electrical_margin 20
+# Run r07: a 520 um net from a sg13g2_xor2_1 read 1.97 ns of slew here and
+# 3.60 ns in sign-off's extraction at the slow corner (limit 2.507), and SRAM
+# outputs read 80 fF against 64. Slew is repaired with a margin of 40% and
+# capacitance with 30%.
+set slew_margin 40
+set cap_margin 30
 
 # routing resources
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -87,8 +90,13 @@ report_worst_slack -min -digits 3
 # repair with routed parasitics
 # The hold check of the report outputs is dropped in this session, as in the
 # tree repair, because two corners in one session mix the rpt_clk latency.
+# test_mode is a constant by case analysis, which repair_design skips; its net
+# to the clock and reset mux selects read 3.17 ns here in run r07, after the
+# tree moved its loads, so it is freed for this repair.
 global_route -start_incremental
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -verbose
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 repair_timing -hold -verbose -hold_margin $hold_margin

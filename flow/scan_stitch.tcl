@@ -4,6 +4,44 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# output register beside its pad
+# Run r07: the SPI logic was placed near the registers it writes, 1,800 um from
+# its north pads, and spi_miso missed its shift-mode output budget by 0.30 ns
+# through two wire buffers. The register that drives the pad is moved to the
+# core edge in front of the pad's core pin, before the chains are ordered, and
+# detailed placement makes it legal. Its other loads are buffered by repair.
+set pad_registers {spi_miso}
+set pad_register_inset 20.0
+foreach port $pad_registers {
+  set pin [pad_core_pin $port]
+  set driver NULL
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ne [$pin getInst]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+    error "the pad of $port is not driven by a scan flop"
+  }
+  set inst [$driver getInst]
+  set core [$block getCoreArea]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set inset [expr {round($pad_register_inset * $dbu)}]
+  set height [[$inst getMaster] getHeight]
+  if {[$box yMin] >= [$core yMax]} {
+    set y [expr {[$core yMax] - $inset - $height}]
+  } elseif {[$box yMax] <= [$core yMin]} {
+    set y [expr {[$core yMin] + $inset}]
+  } else {
+    error "the pad of $port is not on the north or south side"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "moved [$inst getName] beside the pad of $port"
+}
+
 # clock tree of each flop
 # Walk back from the clock pin through buffers, inverters and clock gates.
 # A clock mux or a pad starts a tree of its own; an odd count of inverters

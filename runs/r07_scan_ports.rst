@@ -53,5 +53,21 @@ passed as a variable:
 
 Global routing had setup at +0.016 ns and hold at +0.050 ns. The remaining misses need repair on
 the routed database, where ``make eco`` still stops, and a balance of the sample and SPI trees
-against the core tree in shift. DRC, LVS, the gate-level runs and the own checks were not run on
-this chip.
+against the core tree in shift. The whole sign-off run on this chip followed, after its GDS was streamed:
+
+::
+
+    signoff run signoff/hanoi.toml -D build=build/hanoi2 -j 7 --record --out build/signoff/r07full
+
+It passed lock, design, size, structure, bench, antenna, equiv, crossings, grid, placement,
+coverage, parasitics, corners, exceptions, constrained, sdc, macros, gatesim, power, ir, mutants,
+lvs, rtl and goals, with the timing misses above. The drc check took 3 hours 19 minutes; the
+kit's main and extra rules found nothing but the 822 bond pad markers that the command does not
+count, and its density deck found::
+
+    M2.j     ratio_percent : 29.603   limit_percent : 35.000 (min)
+    M2Fil.h  10 windows of 800 um, 18.2% to 25.0% against 25% (min)
+    M3Fil.h  3 windows, 20.6% to 23.0% against 25% (min)
+
+The fill of ``flow/gds.py`` left Metal2 short over the dense logic and left the I/O fillers
+unfilled.

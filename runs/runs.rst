@@ -73,11 +73,23 @@ that decided something is in the file named in the first column.
      - 1,242,982
      - first whole sign-off run; repair stage stopped
    * - r07 (``r07_scan_ports.rst``)
-     - detailed route, timing sign-off checks
+     - GDS, whole sign-off run
      - -0.300 (shift output)
      - -0.30
      - +0.021
      - 0
+     - 0 router markers; deck: density only (M2.j, M2Fil.h, M3Fil.h)
+     - 1,273,800 (sign-off)
+     - stitching, port budget and test-mode fixes; LVS passes
+   * - r08 (``r08_test_latency.rst``)
+     - GDS, sign-off run without drc
+     - +0.477
+     - 0
+     - -0.899 (func, sample inputs)
+     - 0
      - 0 router markers
-     - not measured
-     - stitching, port budget and test-mode fixes
+     - 1,279,361
+     - test-mode delay on the sample tree, output register by its pad, electrical margins
+
+``runs/signoff.csv`` holds the main figures of the whole sign-off run of r07, written by
+``signoff run --record``; later runs are compared with it.

@@ -5,7 +5,8 @@ module hanoi_activity_window;
   string activity_file;
 
   // window from plusargs
-  // Verilator ignores $dumpoff, so the run stops at the end of the window.
+  // $dumpoff has no effect in a Verilator build, so the run stops at the end
+  // of the window.
   initial begin
     if ($value$plusargs("activity_from_ns=%f", from_ns)
         && $value$plusargs("activity_to_ns=%f", to_ns)

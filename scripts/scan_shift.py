@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import math
 import re
 import subprocess
 import sys
@@ -68,6 +69,39 @@ def read_netlist(path):
     return instances, assigns
 
 
+def clock_inverted(net, drivers, instances):
+    """True when the clock net reaches its source through an odd number of
+    inverters, across buffers and delay cells."""
+    inverted = False
+    for step in range(64):
+        if net not in drivers:
+            break
+        name, pin = drivers[net]
+        cell, pins = instances[name]
+        if re.match(r"sg13g2_(buf|dlygate)", cell):
+            net = pins["A"]
+        elif cell.startswith("sg13g2_inv"):
+            inverted = not inverted
+            net = pins["A"]
+        else:
+            break
+    return inverted
+
+
+def shift_cycles(stages):
+    """Cycles from scan_in to scan_out. The bench moves scan_in a quarter
+    period after the rising edge. Each stage takes the data at its first event
+    after the data arrived: a rising-edge flop at a rising edge (phase 0), a
+    falling-edge flop at a falling edge (phase 0.5), and a lockup latch when it
+    opens, at the falling edge behind a rising-edge flop and at the rising edge
+    behind a falling-edge one. A run of falling-edge flops ahead of rising-edge
+    ones thus shortens the shift by one cycle, as the hardware does."""
+    time = 0.25
+    for phase in stages:
+        time = math.floor(time - phase) + 1 + phase
+    return math.ceil(time)
+
+
 def trace_chains(instances, assigns, outputs):
     drivers = {}
     for name, (cell, pins) in instances.items():
@@ -93,6 +127,7 @@ def trace_chains(instances, assigns, outputs):
         net = instances[scan_out_pad][1].get("c2p")
         flops = []
         latches = []
+        stages = []
         visited = set()
         inverted = False
         while net != start:
@@ -105,10 +140,12 @@ def trace_chains(instances, assigns, outputs):
             cell, pins = instances[name]
             if "SCD" in pins:
                 flops.append(name)
+                stages.append(0.5 if clock_inverted(pins["CLK"], drivers, instances) else 0.0)
                 inverted ^= pin == "Q_N"
                 net = pins["SCD"]
             elif re.match(r"sg13g2_dl[lh]", cell):
                 latches.append(name)
+                stages.append(0.0 if clock_inverted(pins["GATE_N"], drivers, instances) else 0.5)
                 net = pins["D"]
             elif re.match(r"sg13g2_(buf|dlygate)", cell):
                 net = pins["A"]
@@ -118,7 +155,9 @@ def trace_chains(instances, assigns, outputs):
             else:
                 fail(f"chain {chain}: {cell} {name} drives the chain after {len(flops)} flops from scan_out")
         flops.reverse()
-        chains.append({"flops": flops, "latches": latches, "inverted": inverted})
+        stages.reverse()
+        chains.append({"flops": flops, "latches": latches, "inverted": inverted,
+                       "cycles": shift_cycles(stages)})
 
     scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
     chained = [name for chain in chains for name in chain["flops"]]
@@ -273,12 +312,12 @@ def main():
 
     failures = 0
     for chain, traced in enumerate(chains):
-        problem = check_chain(chain, lengths[chain], traced["inverted"], pattern, observed)
+        problem = check_chain(chain, traced["cycles"], traced["inverted"], pattern, observed)
         verdict = "PASS" if problem is None else f"FAIL {problem}"
         if problem is not None:
             failures += 1
         print(f"chain {chain}: {lengths[chain]} flops, {len(traced['latches'])} lockup latches, "
-              f"{cycle_count - lengths[chain]} cycles compared, {verdict}")
+              f"shift of {traced['cycles']} cycles, {cycle_count - traced['cycles']} cycles compared, {verdict}")
 
     spread = (longest - min(lengths)) / longest
     if spread > BALANCE_LIMIT:

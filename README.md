@@ -20,31 +20,32 @@ slices 0 to 2 and the pad ring, with the grid and fill left out.
 
 The design is not signed off. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`),
 and later RTL changes need a reason from a report, a review or a failing test. The outline is
-fixed with it: a 3,280 um square die and a 2,560 um core, where the routed chip of run r05 holds
+fixed with it: a 3,280 um square die and a 2,560 um core, where the routed chip of run r05 held
 1,242,982 um2 of cells and 2,240,674 um2 of macros, 53.2% of the core. The figures below come from
-run r06, the whole sign-off run on the chip routed in r05, and from run r07 (marked), the same
-checks on the chip routed with the stitching, constraint and repair fixes of the present flow.
-Both runs are recorded in `runs/`.
+run r07, the whole sign-off run of the command (every check, drc and lvs included), and from run
+r08 (marked), the chip routed with the fixes that r07 called for, run through every check but
+drc and the RTL-level ones. Both are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r06) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r06) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r06) |
-| Bench runs on RTL | all pass | 12 of 12 | `bench` (r06) |
-| Bench runs, BIST included, on the synthesized and final netlists | all pass | 24 of 24 | `gatesim` (r06) |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | passed | `mutants` (r06) |
-| RTL coverage, lines and branches | 90% each | 100% and 100%, with 8 written exclusions | `coverage` (r06) |
-| Final netlist against synthesis and RTL | equal | equal | `equiv`, `rtl` (r06) |
-| Utilization, cells and macros over the core | 53% routed | 53.2% (r05), 54% (r07) | `make check-layout`, router |
-| Setup and hold in `func`, `shift`, `bist` at slow, typical and fast | no negative slack | hold met everywhere; one shift-mode output path at -0.300 ns (r07) | `slack` |
-| Port registers near the mean clock arrival | 500 ps (3% of 40 ns in shift) | 1.79 ns in shift at the slow corner (r07) | `clocks` |
-| Slew and capacitance | Liberty and SDC limits | 102 slew and 8 capacitance misses (r07) | `electrical` |
-| Static IR drop at the simulated peak | within 1.6% | 0.91% (VDD), 0.89% (VSS), an estimate on the typical-only SRAM power | `ir` (r06) |
-| Current density on straps, vias and pad connections at the simulated peak | under 56% of the LEF limits | 50.0%, a Metal1 rail | `make check-current` on r06 |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, pass | `make scan-shift` on r05 |
-| Four-state run after reset | no unknown output | pass | `make four-state` on r05 |
-| DRC and LVS | clean | not finished | `drc`, `lvs` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r07) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r07) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r07) |
+| Bench runs on RTL | all pass | all pass | `bench` (r07) |
+| Bench runs, BIST included, on the synthesized and final netlists | all pass | 24 of 24 | `gatesim` (r07, r08) |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | passed | `mutants` (r07) |
+| RTL coverage, lines and branches | 90% each | passed, with 8 written exclusions | `coverage` (r07) |
+| Final netlist against synthesis and RTL | equal | equal | `equiv`, `rtl` (r07, r08) |
+| Utilization, cells and macros over the core | 53% routed | 53.73% (r08) | `make check-layout` |
+| Setup and hold in `func`, `shift`, `bist` at slow, typical and fast | no negative slack | setup +0.477 ns; hold -0.899 ns at 12 endpoints, sample inputs (r08) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 1.572 ns in shift at the slow corner, SPI registers (r08) | `clocks` |
+| Slew and capacitance | Liberty and SDC limits | no slew miss, 3 capacitance misses (r08) | `electrical` |
+| Static IR drop at the simulated peak | within 1.6% | passed, an estimate on the typical-only SRAM power | `ir` (r07, r08) |
+| Own IR and current density, symbol-2 burst and BIST phases | 1.6% and 56% of the LEF limits | 1.379% and 19.4%, estimates on the SRAM Liberty | `make grid-ir` (r08) |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, pass | `make scan-shift` (r08) |
+| Four-state run after reset | no unknown output | fails: scan_out[3:0] unknown in func mode | `make four-state` (r08) |
+| LVS | clean | pass | `lvs` (r07, r08) |
+| DRC | clean | only the kit's density rules fail: Metal2 29.6% of the die against 35%, 13 windows of Metal2 and Metal3 | `drc` (r07) |
 
 Open items stand in `signoff/pending`, each with its figure. The sign-off routing check counts the
 pad cells' own bond-pad pins on TopMetal2 as signal nets above Metal5; that row is a fault of the
@@ -55,12 +56,15 @@ command, and `make check-layout`, which finds every signal wire on Metal1 to Met
 Closed: the specification and interface, the reference model and its cases, the frozen RTL with
 its bench, coverage and mutants, the constraints of the three modes, and the flow from RTL to a
 routed, filled and sealed GDS with hand-off views: synthesis, floorplan, scan, grid, placement,
-clock tree, shift-mode hold repair, global and detailed routing, the final database, GDS and views.
+clock tree with test-mode balancing of the sample tree, shift-mode hold repair, global and
+detailed routing, the repair stage on the routed database, the final database, GDS and views. A
+whole sign-off run (r07) has been made, and LVS passes.
 
-Open: the repair stage on the routed database (`make eco` stops, see run r06), the shift-mode
-output path and port skew, the slew and capacitance misses after routing, DRC and LVS of the
-GDS, the own IR run on the routed chip, and a whole sign-off run on the present flow. The own
-checks were run on the chip of r05, and not yet on that of r07.
+Open, each in `signoff/pending`: hold on the sample inputs after routing (the repair stage on
+the routed database adds delay cells there; its chip has not been through sign-off), the
+shift-mode port skew of the SPI registers, three capacitance misses, the density of Metal2 and
+Metal3 fill (the fill was extended in `flow/gds.py` and has not been through the deck), and
+unknown scan outputs after reset in the four-state run.
 
 ## Building and testing
 
@@ -76,7 +80,7 @@ check on the placed database, and the floorplan check. It ends with a line of th
 `N passed, N failed`.
 
 Stages can be run one at a time with `make synth`, `make floorplan`, `make place`, `make cts`,
-`make global-route`, `make route`, `make final`, `make gds` and `make views`. `make signoff`
+`make global-route`, `make route`, `make eco`, `make final`, `make gds` and `make views`. `make signoff`
 rebuilds the chip to GDS and the views, runs the sign-off command and then the project's own
 checks: `scan-shift`, `four-state`, `check-layout`, `check-current` and `grid-ir`. Each own check
 has a self-test target (for example `make scan-shift-selftest`) that passes only when the check
