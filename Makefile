@@ -171,7 +171,9 @@ $(BUILD_DIR)/6_1_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,6_1_eco,$(OPENROAD) flow/eco.tcl)
 
 # final database, GDS and hand-off views
-export FINAL_SOURCE ?= $(BUILD_DIR)/6_1_eco.odb
+# The repair stage's database (make eco) is not taken by default: its routing
+# broke the minimum-area rule in run r09.
+export FINAL_SOURCE ?= $(BUILD_DIR)/5_2_route.odb
 KLAYOUT ?= klayout
 KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 VIEWS := $(BUILD_DIR)/views

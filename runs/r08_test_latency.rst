@@ -86,4 +86,38 @@ read a routed database back cleanly in a fresh session. The stage now keeps the 
 on extracted wires, and routes every core net again from a new global route. On the r07 chip at 4
 threads it inserted 65 buffers and 15 hold buffers and resized 9 cells, and detailed routing
 reached 0 markers. The stage now also puts delay cells on register inputs that still miss hold,
-and ``make final`` takes its database. It was started on the r08 chip.
+and was run on the r08 chip as run r09, at 8 threads.
+
+r09: the repair stage on the r08 chip
+-------------------------------------
+
+Stage report (``reports/eco.txt``, nominal extraction of the flow)::
+
+    routed  slow setup   0.715 hold  -0.863  fast setup   3.661 hold  -1.898
+    eco  slow setup   0.674 hold   0.166  fast setup   3.663 hold   0.045
+    new or resized cells 64
+    nets routed again 79444
+    router violations 0
+
+Sign-off on its final database (``--only structure,crossings,antenna,parasitics,corners,slack,
+clocks,electrical,sdc,routing --out build/signoff/r09``): slack passed in every mode and corner,
+hold included; port skew 1.579 ns (SPI registers, as in r08); 9 slew misses (worst 2.885 ns
+against 2.507) and 4 capacitance misses; and the routing check failed on the technology LEF's
+rules::
+
+    rules/Min_Area/Metal2: 16989 ... _000086_ at 568.800 1639.680 um
+    rules/Min_Area/Metal3: 1932
+    rules/Min_Area/Metal4: 545
+    rules/Metal_Spacing/Metal2: 2 ... u_core.u_fft.u_m2_twiddle.w_im[9] at 1484.638 1357.628 um
+
+The router itself reported no marker, so the wires that the stage's fresh session wrote differ
+from what the router checked; the cause was not found in this run. ``make final`` therefore
+keeps the routed database of r08 (``FINAL_SOURCE``), and the hold misses of r08 stay open.
+
+Fill
+----
+
+The fill of ``flow/gds.py`` now has a third pass of 1 um squares and covers the I/O fillers
+from Metal2 to Metal5. The kit's density deck (``density.drc``, run by hand on the r08 database
+streamed with the new fill) then found the global Metal2 density above its minimum and three
+800 um windows still short: Metal2 at 23.1% and 24.3%, Metal3 at 24.9%, against 25%.

@@ -90,6 +90,15 @@ that decided something is in the file named in the first column.
      - 0 router markers
      - 1,279,361
      - test-mode delay on the sample tree, output register by its pad, electrical margins
+   * - r09 (``r08_test_latency.rst``)
+     - repair on the routed database of r08, timing and routing checks
+     - +0.674 (flow)
+     - 0
+     - hold met at every corner (sign-off)
+     - 0
+     - 0 router markers; sign-off: 16,989 Metal2, 1,932 Metal3 and 545 Metal4 minimum-area and 2 Metal2 spacing violations
+     - not measured
+     - failed: not taken as the final database
 
 ``runs/signoff.csv`` holds the main figures of the whole sign-off run of r07, written by
 ``signoff run --record``; later runs are compared with it.

@@ -57,11 +57,12 @@ Closed: the specification and interface, the reference model and its cases, the 
 its bench, coverage and mutants, the constraints of the three modes, and the flow from RTL to a
 routed, filled and sealed GDS with hand-off views: synthesis, floorplan, scan, grid, placement,
 clock tree with test-mode balancing of the sample tree, shift-mode hold repair, global and
-detailed routing, the repair stage on the routed database, the final database, GDS and views. A
+detailed routing, the final database, GDS and views. A
 whole sign-off run (r07) has been made, and LVS passes.
 
 Open, each in `signoff/pending`: hold on the sample inputs after routing (the repair stage on
-the routed database adds delay cells there; its chip has not been through sign-off), the
+the routed database, `make eco`, met hold in run r09, but its new routing broke the minimum-area
+rule, so `make final` keeps the routed database of r08), the
 shift-mode port skew of the SPI registers, three capacitance misses, the density of Metal2 and
 Metal3 fill (the fill was extended in `flow/gds.py` and has not been through the deck), and
 unknown scan outputs after reset in the four-state run.
