@@ -433,38 +433,84 @@ proc clock_arrival {iterm clock_name scene} {
   $paths finish
   return $latest
 }
-set test_mux [$block findInst u_core.u_smp_clock_mux.u_mux]
-set test_input [$test_mux findITerm A1]
-set functional_input [$test_mux findITerm A0]
-set sample_registers {}
-foreach name [dict keys $register_pins] {
-  set latency [clock_arrival [$block findITerm $name] smp_clk slow]
-  if {$latency ne ""} {
-    lappend sample_registers [$block findITerm $name]
+# registers below a clock mux instance, through buffers and inverters
+proc registers_below {inst} {
+  global register_pins
+  set registers {}
+  set nets [list [output_net $inst]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [net_loads $net] {
+      set load_inst [$load getInst]
+      if {[dict exists $register_pins [$load getName]]} {
+        lappend registers $load
+      } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} [[$load_inst getMaster] getName]]} {
+        set next [output_net $load_inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
   }
+  return $registers
 }
-if {[llength $sample_registers] == 0} {
-  error "no smp_clk registers found"
+
+# Run r08: the SPI tree, fed in test mode from an early leaf of the core tree,
+# left its port registers 1.57 ns ahead of the mean in the shift mode. Both
+# trees are balanced so, and every copy of a mux that repair made (its name
+# ends in the mux's name) gets its own delay cells, since it has registers of
+# its own below it.
+set test_muxes {
+  smp_clk u_core.u_smp_clock_mux.u_mux
+  spi_sck u_core.u_spi_clock_mux.u_mux
 }
 set test_delay_count 0
-for {set pass 0} {$pass < $balance_passes} {incr pass} {
-  sta::worst_slack_cmd max
-  set below [expr {[mean [lmap iterm $sample_registers {clock_arrival $iterm smp_clk slow}]] - [clock_arrival $functional_input smp_clk slow]}]
-  set test_latency [expr {[clock_latency $test_input slow] + $below}]
-  set need [expr {$target - $test_latency}]
-  puts [format "sample tree in test mode: %.3f ns, %.3f ns short of the target" $test_latency $need]
-  set cell [delay_step $need]
-  if {$need < $balance_tolerance || $cell eq ""} {
-    break
+foreach {functional_clock mux_name} $test_muxes {
+  set instances {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] eq $mux_name || [string match "*_$mux_name" [$inst getName]]} {
+      lappend instances $inst
+    }
   }
-  insert_buffer -net [[$test_input getNet] getName] \
-    -load_pins [list [$test_input getName]] \
-    -buffer_cell $cell \
-    -location [load_location $test_input] \
-    -buffer_name clock_test_delay_[incr test_delay_count]
-  estimate_parasitics -placement
+  if {[llength $instances] == 0} {
+    error "no clock mux $mux_name"
+  }
+  foreach test_mux $instances {
+    set test_input [$test_mux findITerm A1]
+    set functional_input [$test_mux findITerm A0]
+    set registers [registers_below $test_mux]
+    if {[llength $registers] == 0} {
+      error "no registers below [$test_mux getName]"
+    }
+    for {set pass 0} {$pass < $balance_passes} {incr pass} {
+      sta::worst_slack_cmd max
+      set arrivals {}
+      foreach iterm $registers {
+        set arrival [clock_arrival $iterm $functional_clock slow]
+        if {$arrival eq ""} {
+          error "no $functional_clock arrival at [$iterm getName]"
+        }
+        lappend arrivals $arrival
+      }
+      set below [expr {[mean $arrivals] - [clock_arrival $functional_input $functional_clock slow]}]
+      set test_latency [expr {[clock_latency $test_input slow] + $below}]
+      set need [expr {$target - $test_latency}]
+      puts [format "%s tree below %s in test mode (%d registers): %.3f ns, %.3f ns short of the target" \
+        $functional_clock [$test_mux getName] [llength $registers] $test_latency $need]
+      set cell [delay_step $need]
+      if {$need < $balance_tolerance || $cell eq ""} {
+        break
+      }
+      insert_buffer -net [[$test_input getNet] getName] \
+        -load_pins [list [$test_input getName]] \
+        -buffer_cell $cell \
+        -location [load_location $test_input] \
+        -buffer_name clock_test_delay_[incr test_delay_count]
+      estimate_parasitics -placement
+    }
+  }
 }
-puts "test-mode delay cells ahead of the sample clock mux: $test_delay_count"
+puts "test-mode delay cells ahead of the sample and SPI clock muxes: $test_delay_count"
 
 # clock pin slew
 # A few registers hang on a branching net of the tree, far from its buffer.

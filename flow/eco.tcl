@@ -82,36 +82,8 @@ repair_timing -setup -verbose -setup_margin $setup_margin -repair_tns 100
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 repair_timing -hold -verbose -hold_margin $hold_margin
 
-# hold endpoints that repair_timing leaves
-# Run r08: the sample inputs held_word[*] missed hold by up to 0.90 ns at
-# every corner after three delay cells, while the flow's hold repair stopped
-# on them with setup slack of over 100 ns to spare. Each register input that
-# still misses gets a delay cell in front of it, pass by pass.
-set hold_cell sg13g2_dlygate4sd3_1
-set hold_passes 8
-set hold_count 0
-for {set pass 0} {$pass < $hold_passes} {incr pass} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {[$block findITerm $name] eq "NULL"} {
-      continue
-    }
-    lappend pins $name
-  }
-  if {[llength $pins] == 0} {
-    break
-  }
-  foreach name $pins {
-    set iterm [$block findITerm $name]
-    insert_buffer -net [[$iterm getNet] getName] \
-      -load_pins [list $name] \
-      -buffer_cell $hold_cell \
-      -location [iterm_location $iterm] \
-      -buffer_name eco_hold_[incr hold_count]
-  }
-  puts "eco: hold pass $pass, [llength $pins] delay cells"
-}
+# hold endpoints that repair_timing leaves (see common.tcl)
+set hold_count [repair_hold_endpoints $hold_margin sg13g2_dlygate4sd3_1 8 eco_hold]
 puts "eco: $hold_count delay cells on hold endpoints"
 
 # legalization of new and resized cells only

@@ -161,9 +161,9 @@ inside = seal.holes().sized(-um(5))
 outside = pya.Region(die.enlarged(um(100), um(100))) - inside
 
 
-def grid(width, height, pitch_x, pitch_y, origin_y=0):
+def grid(width, height, pitch_x, pitch_y, origin_y=0, origin_x=0):
     row = pya.Region()
-    for x in range(die.left, die.right - width, pitch_x):
+    for x in range(die.left + origin_x % pitch_x, die.right - width, pitch_x):
         row.insert(pya.Box(x, 0, x + width, height))
     boxes = pya.Region()
     first = die.bottom + (origin_y - die.bottom) % pitch_y
@@ -213,10 +213,16 @@ add_fill("GatPoly", 5, gatpoly, device_keepout)
 # and other fill, against the kit's 0.42) into what is left: in run r07 the
 # kit's density deck found Metal2 at 29.6% of the die (minimum 35%) and ten
 # 800 um windows of Metal2 and three of Metal3 under 25% over the logic.
+# With these passes, on the chip of run r08, the deck still found two windows of
+# Metal2 (23.1% and 24.3%) and one of Metal3 (24.9%) under 25%. On those two
+# layers the first pass keeps 0.6 um from drawn metal instead of 1.0, and a
+# fourth pass repeats the squares on a grid shifted by half its pitch, which
+# finds the gaps that the first grid's squares straddle.
+shifted = (1.0, 1.0, 0.45, 0.45, 0.725)
 metals = [
     ("Metal1", 8, ["logic", "pad", "iofiller", "macro"], [(2.0, 2.4, 0.6, 0.45)]),
-    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
-    ("Metal3", 30, ["pad", "macro"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
+    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 0.6), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted]),
+    ("Metal3", 30, ["pad", "macro"], [(5.0, 2.0, 1.2, 0.6), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted]),
     ("Metal4", 50, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
     ("Metal5", 67, ["pad"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
     ("TopMetal1", 126, ["pad", "iofiller"], [(10.0, 5.0, 3.0, 4.9)]),
@@ -226,14 +232,15 @@ for name, number, blocked, passes in metals:
     shapes = drawn(number, [masters[cell].cell_index() for kind in blocked for cell in cell_names[kind]])
     filled = pya.Region()
     filled.merged_semantics = False
-    for width, height, fill_space, drawn_space in passes:
+    for width, height, fill_space, drawn_space, *offset in passes:
+        shift = um(offset[0]) if offset else 0
         keepout = outside + shapes.sized(um(drawn_space)) + filled.sized(um(fill_space))
         for kind in blocked:
             keepout += outlines[kind].sized(um(drawn_space))
         if name == "Metal1":
             boxes = grid(um(width), um(height), um(width + fill_space), row_height, row_origin + (row_height - um(height)) // 2)
         else:
-            boxes = grid(um(width), um(height), um(width + fill_space), um(height + fill_space))
+            boxes = grid(um(width), um(height), um(width + fill_space), um(height + fill_space), shift, shift)
         filled += add_fill(name, number, boxes, keepout)
 
 options = pya.SaveLayoutOptions()

@@ -15,6 +15,7 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 set congestion_iterations 50
 set hold_margin 0.05
+set hold_rounds 3
 # Run r07: a 520 um net from a sg13g2_xor2_1 read 1.97 ns of slew here and
 # 3.60 ns in sign-off's extraction at the slow corner (limit 2.507), and SRAM
 # outputs read 80 fF against 64. Slew is repaired with a margin of 40% and
@@ -99,10 +100,24 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -verbose
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
-repair_timing -hold -verbose -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
-estimate_parasitics -global_routing
+# Hold is repaired in rounds: in run r10 the first round left a scan input
+# at -0.10 ns once the new cells had their global routes.
+set hold_cell_count 0
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  if {$round > 0} {
+    if {[sta::worst_slack_cmd min] >= 0} {
+      break
+    }
+    global_route -start_incremental
+  }
+  repair_timing -hold -verbose -hold_margin $hold_margin
+  incr hold_cell_count [repair_hold_endpoints $hold_margin sg13g2_dlygate4sd3_1 8 grt_hold_${round}]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  puts [format "hold round %d: worst hold slack %.3f ns" $round [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+puts "$hold_cell_count delay cells on hold endpoints that repair_timing left"
 
 # antennas
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -122,6 +137,7 @@ foreach scene {slow fast} {
     [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
 }
 puts $handle "macro pin diodes $diode_count"
+puts $handle "delay cells on hold endpoints that repair_timing left $hold_cell_count"
 close $handle
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end > $report_dir/global_route_endpoints.txt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $report_dir/global_route_endpoints.txt

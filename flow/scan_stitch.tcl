@@ -139,6 +139,56 @@ foreach members $chains {
 }
 set chains $ordered
 
+# end each chain on a register with a reset
+# Run r08: every chain ended on a core register whose reset pin is tied, so
+# scan_out stayed unknown after reset in func mode. The register with a real
+# reset nearest to the chain's last register moves to the end of its run; it
+# is on the same clock tree, so no latch is added.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set ordered {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set last [lindex $members end]
+  lassign [[lindex $last 0] getLocation] last_x last_y
+  set best -1
+  set best_distance 0
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set member [lindex $members $index]
+    if {[lrange $member 3 4] ne [lrange $last 3 4]} {
+      break
+    }
+    set inst [lindex $member 0]
+    if {![has_reset $inst] || [string match $chain_end_excluded [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "chain $chain: its last clock tree [lindex $last 3] has no register with a reset"
+  }
+  set member [lindex $members $best]
+  set members [concat [lreplace $members $best $best] [list $member]]
+  puts "chain $chain ends on [[lindex $member 0] getName], [expr {$best_distance / $dbu}] um from the old end"
+  lappend ordered $members
+}
+set chains $ordered
+
 # stitching
 set scan_en_net [pad_core_net scan_en]
 set latch_master [$db findMaster $lockup_latch]
