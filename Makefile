@@ -152,7 +152,7 @@ $(BUILD_DIR)/4_3_shift_hold.odb: $(STAMPS)/shift_hold.hash
 
 # routing
 $(STAMPS)/grt.hash: FORCE | $(BUILD_DIR)/4_3_shift_hold.odb
-	$(call input_hash,$(BUILD_DIR)/4_3_shift_hold.odb $(SDC_FILES) flow/global_route.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/4_3_shift_hold.odb $(SDC_FILES) flow/global_route.tcl flow/hold.tcl $(COMMON))
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
@@ -165,7 +165,7 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/drt.hash
 
 # repair on the routed database
 $(STAMPS)/eco.hash: FORCE | $(BUILD_DIR)/5_2_route.odb
-	$(call input_hash,$(BUILD_DIR)/5_2_route.odb $(SDC_FILES) flow/eco.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/hold.tcl $(COMMON))
 
 $(BUILD_DIR)/6_1_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,6_1_eco,$(OPENROAD) flow/eco.tcl)

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/hold.tcl
 load_stage $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -82,7 +83,7 @@ repair_timing -setup -verbose -setup_margin $setup_margin -repair_tns 100
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 repair_timing -hold -verbose -hold_margin $hold_margin
 
-# hold endpoints that repair_timing leaves (see common.tcl)
+# hold endpoints that repair_timing leaves (see hold.tcl)
 set hold_count [repair_hold_endpoints $hold_margin sg13g2_dlygate4sd3_1 8 eco_hold]
 puts "eco: $hold_count delay cells on hold endpoints"
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/hold.tcl
 load_stage $build_dir/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_constraints
@@ -16,6 +17,7 @@ set antenna_ratio_margin 30
 set congestion_iterations 50
 set hold_margin 0.05
 set hold_rounds 3
+set hold_cell sg13g2_dlygate4sd3_1
 # Run r07: a 520 um net from a sg13g2_xor2_1 read 1.97 ns of slew here and
 # 3.60 ns in sign-off's extraction at the slow corner (limit 2.507), and SRAM
 # outputs read 80 fF against 64. Slew is repaired with a margin of 40% and
@@ -101,21 +103,27 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -verbose
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 # Hold is repaired in rounds: in run r10 the first round left a scan input
-# at -0.10 ns once the new cells had their global routes.
-set hold_cell_count 0
-for {set round 0} {$round < $hold_rounds} {incr round} {
-  if {$round > 0} {
-    if {[sta::worst_slack_cmd min] >= 0} {
-      break
-    }
-    global_route -start_incremental
+# at -0.10 ns once the new cells had their global routes, and in a later
+# incremental session neither repair_timing nor find_timing_paths saw it. The
+# endpoints of each later round are therefore listed on the global routes
+# before the incremental session opens.
+repair_timing -hold -verbose -hold_margin $hold_margin
+set hold_cell_count [repair_hold_endpoints $hold_margin $hold_cell 8 grt_hold_0]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+for {set round 1} {$round < $hold_rounds} {incr round} {
+  set pins [hold_endpoints $hold_margin]
+  puts [format "hold round %d: worst hold slack %.3f ns, %d endpoints within the margin" $round \
+    [expr {[sta::worst_slack_cmd min] * 1e9}] [llength $pins]]
+  if {[llength $pins] == 0} {
+    break
   }
-  repair_timing -hold -verbose -hold_margin $hold_margin
-  incr hold_cell_count [repair_hold_endpoints $hold_margin sg13g2_dlygate4sd3_1 8 grt_hold_${round}]
+  global_route -start_incremental
+  incr hold_cell_count [insert_hold_cells $pins $hold_cell grt_hold_$round]
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
   estimate_parasitics -global_routing
-  puts [format "hold round %d: worst hold slack %.3f ns" $round [expr {[sta::worst_slack_cmd min] * 1e9}]]
 }
 puts "$hold_cell_count delay cells on hold endpoints that repair_timing left"
 
