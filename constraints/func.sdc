@@ -20,29 +20,19 @@ create_clock -name spi_sck -period 40 [get_ports spi_sck]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# port budgets
-# each budget counts from the mean clock arrival at the clock's registers, as the specification
-# defines it: before the tree the words are '-clock CLOCK', after it (::clock_tree_built set)
-# they add the register pin nearest the mean at every corner as -reference_pin. the report
-# outputs are timed at their pins against the forwarded rpt_clk instead
-source /opt/signoff/sdc.tcl
-set smp_outside [at_mean_arrival smp_clk]
-set spi_outside [at_mean_arrival spi_sck]
-set core_outside [at_mean_arrival core_clk]
-
 # sample interface
 set sample_inputs [get_ports {smp_data[*] smp_frame}]
-set_input_delay {*}$smp_outside -max 110 $sample_inputs
-set_input_delay {*}$smp_outside -min 0 $sample_inputs
-set_input_delay {*}$smp_outside -clock_fall -add_delay -max 110 $sample_inputs
-set_input_delay {*}$smp_outside -clock_fall -add_delay -min 0 $sample_inputs
+set_input_delay -clock smp_clk -max 110 $sample_inputs
+set_input_delay -clock smp_clk -min 0 $sample_inputs
+set_input_delay -clock smp_clk -clock_fall -add_delay -max 110 $sample_inputs
+set_input_delay -clock smp_clk -clock_fall -add_delay -min 0 $sample_inputs
 
 # spi interface
 set spi_inputs [get_ports {spi_csn spi_mosi}]
-set_input_delay {*}$spi_outside -clock_fall -max 8 $spi_inputs
-set_input_delay {*}$spi_outside -clock_fall -min 0 $spi_inputs
-set_output_delay {*}$spi_outside -max 8 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -clock_fall -max 8 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0 $spi_inputs
+set_output_delay -clock spi_sck -max 8 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0 [get_ports spi_miso]
 
 # report interface
 set report_outputs [get_ports {rpt_data[*] rpt_valid}]
@@ -58,10 +48,10 @@ set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to $report_outpu
 # outside shift the scan ports carry nothing. they keep the tester's delays, and their paths are
 # bounded by one 40 ns scan clock period as in shift, because a chain may start or end on a smp_clk
 # or spi_sck register, which makes the path a crossing here
-set_input_delay {*}$core_outside -max 10 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 10 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 10 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 10 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0 [get_ports {scan_out[*]}]
 set_max_delay 40 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 40 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
@@ -71,8 +61,8 @@ set_max_delay 40 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # the scan clock period like the other scan ports. sign-off's modes hold it by case analysis
 if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}$core_outside -max 10 [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay -clock core_clk -max 10 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
   set_max_delay 40 -ignore_clock_latency -from [get_ports scan_en]
 }
 

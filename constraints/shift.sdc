@@ -7,22 +7,18 @@ create_clock -name core_clk -period 40 [get_ports core_clk]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# port budgets count from the mean arrival of core_clk at its registers (see func.sdc)
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-
 # scan ports
-set_input_delay {*}$core_outside -max 10 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 10 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 10 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 10 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0 [get_ports {scan_out[*]}]
 
 # functional ports
 # the tester drives and strobes the functional pins on the scan clock too, with the scan budget.
 # smp_clk and spi_sck stop at the clock muxes
 set functional_inputs [get_ports {smp_data[*] smp_frame spi_csn spi_mosi}]
 set functional_outputs [get_ports {spi_miso rpt_clk rpt_data[*] rpt_valid}]
-set_input_delay {*}$core_outside -max 10 $functional_inputs
-set_input_delay {*}$core_outside -min 0 $functional_inputs
-set_output_delay {*}$core_outside -max 10 $functional_outputs
-set_output_delay {*}$core_outside -min 0 $functional_outputs
+set_input_delay -clock core_clk -max 10 $functional_inputs
+set_input_delay -clock core_clk -min 0 $functional_inputs
+set_output_delay -clock core_clk -max 10 $functional_outputs
+set_output_delay -clock core_clk -min 0 $functional_outputs

@@ -464,6 +464,35 @@ set test_muxes {
   smp_clk u_core.u_smp_clock_mux.u_mux
   spi_sck u_core.u_spi_clock_mux.u_mux
 }
+# The register that drives the spi_miso pad launches on the falling scan
+# clock edge in the shift mode and has 20 ns less the 10 ns output budget for
+# its clock latency, its clock-to-output delay and the pad's 5.1 ns. Brought to
+# the target, it missed that budget by 1.28 ns in run r10, while the port skew
+# window allows registers 1.2 ns either side of the mean. Its mux therefore
+# aims 1.0 ns under the target, and its scan load is put behind a buffer, so
+# that its output drives the pad alone.
+set pad_register_early 1.0
+set pad_register [[net_driver [[pad_core_pin spi_miso] getNet]] getInst]
+if {![string match sg13g2_sdf* [[$pad_register getMaster] getName]]} {
+  error "the spi_miso pad is driven by [$pad_register getName], not by a scan register"
+}
+set pad_register_q [$pad_register findITerm Q]
+set scan_loads {}
+foreach iterm [net_loads [$pad_register_q getNet]] {
+  if {![[[$iterm getInst] getMaster] isPad]} {
+    lappend scan_loads [$iterm getName]
+  }
+}
+if {[llength $scan_loads] > 0} {
+  insert_buffer -net [[$pad_register_q getNet] getName] \
+    -load_pins $scan_loads \
+    -buffer_cell sg13g2_buf_2 \
+    -location [load_location $pad_register_q] \
+    -buffer_name pad_register_scan_buffer
+  estimate_parasitics -placement
+}
+puts "[$pad_register getName] drives the spi_miso pad; [llength $scan_loads] other loads put behind a buffer"
+
 set test_delay_count 0
 foreach {functional_clock mux_name} $test_muxes {
   set instances {}
@@ -482,6 +511,13 @@ foreach {functional_clock mux_name} $test_muxes {
     if {[llength $registers] == 0} {
       error "no registers below [$test_mux getName]"
     }
+    set mux_target $target
+    if {[lsearch -exact [lmap iterm $registers {$iterm getInst}] $pad_register] >= 0} {
+      if {[llength $registers] > 1} {
+        error "the spi_miso pad register shares [$test_mux getName] with other registers"
+      }
+      set mux_target [expr {$target - $pad_register_early}]
+    }
     for {set pass 0} {$pass < $balance_passes} {incr pass} {
       sta::worst_slack_cmd max
       set arrivals {}
@@ -494,8 +530,8 @@ foreach {functional_clock mux_name} $test_muxes {
       }
       set below [expr {[mean $arrivals] - [clock_arrival $functional_input $functional_clock slow]}]
       set test_latency [expr {[clock_latency $test_input slow] + $below}]
-      set need [expr {$target - $test_latency}]
-      puts [format "%s tree below %s in test mode (%d registers): %.3f ns, %.3f ns short of the target" \
+      set need [expr {$mux_target - $test_latency}]
+      puts [format "%s tree below %s in test mode (%d registers): %.3f ns, %.3f ns short of its target" \
         $functional_clock [$test_mux getName] [llength $registers] $test_latency $need]
       set cell [delay_step $need]
       if {$need < $balance_tolerance || $cell eq ""} {

@@ -217,11 +217,15 @@ add_fill("GatPoly", 5, gatpoly, device_keepout)
 # Metal2 (23.1% and 24.3%) and one of Metal3 (24.9%) under 25%. On those two
 # layers the first pass keeps 0.6 um from drawn metal instead of 1.0, and a
 # fourth pass repeats the squares on a grid shifted by half its pitch, which
-# finds the gaps that the first grid's squares straddle.
-shifted = (1.0, 1.0, 0.45, 0.45, 0.725)
+# finds the gaps that the first grid's squares straddle. With those, the deck
+# found one window of Metal2 at 24.87% (run r10), and Metal2 gets two more
+# passes of squares, shifted along one axis each.
+shifted = (1.0, 1.0, 0.45, 0.45, 0.725, 0.725)
+shifted_x = (1.0, 1.0, 0.45, 0.45, 0.725, 0.0)
+shifted_y = (1.0, 1.0, 0.45, 0.45, 0.0, 0.725)
 metals = [
     ("Metal1", 8, ["logic", "pad", "iofiller", "macro"], [(2.0, 2.4, 0.6, 0.45)]),
-    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 0.6), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted]),
+    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 0.6), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted, shifted_x, shifted_y]),
     ("Metal3", 30, ["pad", "macro"], [(5.0, 2.0, 1.2, 0.6), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted]),
     ("Metal4", 50, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
     ("Metal5", 67, ["pad"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
@@ -233,14 +237,14 @@ for name, number, blocked, passes in metals:
     filled = pya.Region()
     filled.merged_semantics = False
     for width, height, fill_space, drawn_space, *offset in passes:
-        shift = um(offset[0]) if offset else 0
+        shift_x, shift_y = (um(offset[0]), um(offset[1])) if offset else (0, 0)
         keepout = outside + shapes.sized(um(drawn_space)) + filled.sized(um(fill_space))
         for kind in blocked:
             keepout += outlines[kind].sized(um(drawn_space))
         if name == "Metal1":
             boxes = grid(um(width), um(height), um(width + fill_space), row_height, row_origin + (row_height - um(height)) // 2)
         else:
-            boxes = grid(um(width), um(height), um(width + fill_space), um(height + fill_space), shift, shift)
+            boxes = grid(um(width), um(height), um(width + fill_space), um(height + fill_space), shift_y, shift_x)
         filled += add_fill(name, number, boxes, keepout)
 
 options = pya.SaveLayoutOptions()
