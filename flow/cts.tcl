@@ -469,9 +469,11 @@ set test_muxes {
 # its clock latency, its clock-to-output delay and the pad's 5.1 ns. Brought to
 # the target, it missed that budget by 1.28 ns in run r10, while the port skew
 # window allows registers 1.2 ns either side of the mean. Its mux therefore
-# aims 1.0 ns under the target, and its scan load is put behind a buffer, so
-# that its output drives the pad alone.
-set pad_register_early 1.0
+# aims under the target, and its scan load is put behind a buffer, so that its
+# output drives the pad alone. At 1.0 ns under (run r11), sign-off read it
+# 1.234 ns under the mean, with 1.71 ns of output setup slack; 0.4 ns leaves
+# margin on both sides.
+set pad_register_early 0.4
 set pad_register [[net_driver [[pad_core_pin spi_miso] getNet]] getInst]
 if {![string match sg13g2_sdf* [[$pad_register getMaster] getName]]} {
   error "the spi_miso pad is driven by [$pad_register getName], not by a scan register"

@@ -219,13 +219,15 @@ add_fill("GatPoly", 5, gatpoly, device_keepout)
 # fourth pass repeats the squares on a grid shifted by half its pitch, which
 # finds the gaps that the first grid's squares straddle. With those, the deck
 # found one window of Metal2 at 24.87% (run r10), and Metal2 gets two more
-# passes of squares, shifted along one axis each.
+# passes of squares, shifted along one axis each. With those, the window read
+# 24.97% (run r11), and four more passes at quarter-pitch offsets follow.
 shifted = (1.0, 1.0, 0.45, 0.45, 0.725, 0.725)
 shifted_x = (1.0, 1.0, 0.45, 0.45, 0.725, 0.0)
 shifted_y = (1.0, 1.0, 0.45, 0.45, 0.0, 0.725)
+quarter = [(1.0, 1.0, 0.45, 0.45, x, y) for x, y in ((0.36, 0.36), (1.09, 1.09), (0.36, 1.09), (1.09, 0.36))]
 metals = [
     ("Metal1", 8, ["logic", "pad", "iofiller", "macro"], [(2.0, 2.4, 0.6, 0.45)]),
-    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 0.6), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted, shifted_x, shifted_y]),
+    ("Metal2", 10, ["pad", "macro"], [(2.0, 5.0, 1.2, 0.6), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted, shifted_x, shifted_y, *quarter]),
     ("Metal3", 30, ["pad", "macro"], [(5.0, 2.0, 1.2, 0.6), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45), shifted]),
     ("Metal4", 50, ["pad", "macro"], [(2.0, 5.0, 1.2, 1.0), (1.0, 2.5, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),
     ("Metal5", 67, ["pad"], [(5.0, 2.0, 1.2, 1.0), (2.5, 1.0, 0.45, 0.45), (1.0, 1.0, 0.45, 0.45)]),

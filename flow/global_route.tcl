@@ -127,6 +127,19 @@ for {set round 1} {$round < $hold_rounds} {incr round} {
 }
 puts "$hold_cell_count delay cells on hold endpoints that repair_timing left"
 
+# electrical repair once more
+# Run r11: sign-off found 10 pins over the slew limit at the slow corner (worst
+# _099738_/B 2.834 ns against 2.507) and 3 over capacitance. The hold rounds
+# come after the first repair_design, so it runs once more on their global
+# routes. (After repair_antennas, estimate_parasitics stops with EST-0104.)
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
+estimate_parasitics -global_routing
+
 # antennas
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
