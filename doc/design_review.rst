@@ -124,8 +124,9 @@ The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for exam
        1.4 ns at the slow corner on about 860 macro inputs.
      - The clock offset is derived from the hold tables plus uncertainty and OCV (specification,
        section Timing budgets) and checked at both corners.
-     - Sign-off hold at slow and fast: met at every macro input on the routed chips of runs r07
-       and r08 (r08 misses hold at 12 endpoints, the worst on the sample inputs ``held_word``).
+     - Sign-off hold at slow and fast: met at every macro input on the routed chips of runs r07,
+       r08 and r11 (r08 misses hold at 12 endpoints, the worst on the sample inputs
+       ``held_word``; r11 meets hold at every endpoint in every mode).
    * - 13
      - high
      - Raising ``spi_csn`` right after a write cleared the request toggle and held data before the

@@ -99,6 +99,33 @@ that decided something is in the file named in the first column.
      - 0 router markers; sign-off: 16,989 Metal2, 1,932 Metal3 and 545 Metal4 minimum-area and 2 Metal2 spacing violations
      - not measured
      - failed: not taken as the final database
+   * - r10 (``r10_port_budgets.rst``)
+     - GDS, sign-off run of every check (drc in a run of its own)
+     - +1.125
+     - 0
+     - -0.066 (shift, spi_csn)
+     - 0
+     - 0 router markers; deck: one Metal2 window at 24.874%
+     - 1,254,683
+     - failed: budgets from the mean arrival break the sdc check at the pads
+   * - r11 (``r10_port_budgets.rst``)
+     - GDS, sign-off run of every check (drc in a run of its own)
+     - +0.352
+     - 0
+     - +0.028
+     - 0
+     - 0 router markers; deck: one Metal2 window at 24.967%
+     - 1,279,190
+     - budgets at the pins, hold met; shift port skew 1.234 ns on the MISO register
+   * - r12 (``r10_port_budgets.rst``)
+     - GDS, sign-off run of every check but drc
+     - +0.438
+     - 0
+     - +0.029
+     - 0
+     - 0 router markers; drc not run (density deck by hand: no window)
+     - 1,279,313
+     - setup, hold and port skew pass; 7 slew and 2 capacitance misses
 
-``runs/signoff.csv`` holds the main figures of the whole sign-off run of r07, written by
+``runs/signoff.csv`` holds the main figures of the latest sign-off run, written by
 ``signoff run --record``; later runs are compared with it.

@@ -12,7 +12,7 @@ The chip is one flat level, `hanoi`, with its pad ring, about 60,000 standard ce
 
 <img src="doc/images/hanoi_route.png" alt="Routed chip" width="420">
 
-The picture shows the routed chip of run r05: the signal wires on Metal2 to Metal5 over the
+The picture shows the routed chip of run r12: the signal wires on Metal2 to Metal5 over the
 symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros of
 slices 0 to 2 and the pad ring, with the grid and fill left out.
 
@@ -22,30 +22,32 @@ The design is not signed off. The RTL is frozen at commit 43e51f8 (the last chan
 and later RTL changes need a reason from a report, a review or a failing test. The outline is
 fixed with it: a 3,280 um square die and a 2,560 um core, where the routed chip of run r05 held
 1,242,982 um2 of cells and 2,240,674 um2 of macros, 53.2% of the core. The figures below come from
-run r07, the whole sign-off run of the command (every check, drc and lvs included), and from run
-r08 (marked), the chip routed with the fixes that r07 called for, run through every check but
-drc and the RTL-level ones. Both are recorded in `runs/`.
+run r12, built by `make` from commit 74f9ceb and run through every check of the sign-off command
+but drc, and from the drc check of run r11 (commit 449da63, marked), whose GDS differs from r12's
+in the tree stage's delay ahead of one register, a second repair at global route and four more
+Metal2 fill passes. Both are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r07) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r07) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r07) |
-| Bench runs on RTL | all pass | all pass | `bench` (r07) |
-| Bench runs, BIST included, on the synthesized and final netlists | all pass | 24 of 24 | `gatesim` (r07, r08) |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | passed | `mutants` (r07) |
-| RTL coverage, lines and branches | 90% each | passed, with 8 written exclusions | `coverage` (r07) |
-| Final netlist against synthesis and RTL | equal | equal | `equiv`, `rtl` (r07, r08) |
-| Utilization, cells and macros over the core | 53% routed | 53.73% (r08) | `make check-layout` |
-| Setup and hold in `func`, `shift`, `bist` at slow, typical and fast | no negative slack | setup +0.477 ns; hold -0.899 ns at 12 endpoints, sample inputs (r08) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 1.572 ns in shift at the slow corner, SPI registers (r08) | `clocks` |
-| Slew and capacitance | Liberty and SDC limits | no slew miss, 3 capacitance misses (r08) | `electrical` |
-| Static IR drop at the simulated peak | within 1.6% | passed, an estimate on the typical-only SRAM power | `ir` (r07, r08) |
-| Own IR and current density, symbol-2 burst and BIST phases | 1.6% and 56% of the LEF limits | 1.379% and 19.4%, estimates on the SRAM Liberty | `make grid-ir` (r08) |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, pass | `make scan-shift` (r08) |
-| Four-state run after reset | no unknown output | fails: scan_out[3:0] unknown in func mode | `make four-state` (r08) |
-| LVS | clean | pass | `lvs` (r07, r08) |
-| DRC | clean | only the kit's density rules fail: Metal2 29.6% of the die against 35%, 13 windows of Metal2 and Metal3 | `drc` (r07) |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r12) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r12) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r12) |
+| Bench runs on RTL | all pass | all pass | `bench` (r12) |
+| Bench runs, BIST included, on the synthesized and final netlists | all pass | 24 of 24 | `gatesim` (r12) |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | passed | `mutants` (r12) |
+| RTL coverage, lines and branches | 90% each | passed, with 8 written exclusions | `coverage` (r12) |
+| Final netlist against synthesis and RTL | equal | equal | `equiv`, `rtl` (r12) |
+| Utilization, cells and macros over the core | 53% routed | 53.73% | `make check-layout` (r12) |
+| Setup and hold in `func`, `shift`, `bist` at slow, typical and fast | no negative slack | setup +0.438 ns, hold +0.029 ns | `slack` (r12) |
+| Port registers near the mean clock arrival | 1.2 ns in shift | passed | `clocks` (r12) |
+| Slew and capacitance | Liberty and SDC limits | 7 slew and 2 capacitance misses at the slow corner, worst 2.806 ns against 2.507 and 323.2 fF against 300 | `electrical` (r12) |
+| Static IR drop at the simulated peak | within 1.6% | passed, an estimate on the typical-only SRAM power | `ir` (r12) |
+| Own IR and current density, symbol-2 burst and BIST phases | 1.6% and 56% of the LEF limits | 1.366% (VDD, symbol-2 burst) and 18.4%, estimates on the SRAM Liberty | `make grid-ir` (r11) |
+| Current density at the sign-off peak | 56% of the LEF limits | 50.7%, a Metal1 VDD strap | `make check-current` (r11) |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, pass | `make scan-shift` (r12) |
+| Four-state run after reset | no unknown output | pass, 23 outputs over 1,000 samples | `make four-state` (r12) |
+| LVS | clean | pass | `lvs` (r12) |
+| DRC | clean | one 800 um window of Metal2 at 24.967% against 25% (M2Fil.h); every other rule passes. The kit's density deck by hand on the r12 GDS finds no window | `drc` (r11, marked) |
 
 Open items stand in `signoff/pending`, each with its figure. The sign-off routing check counts the
 pad cells' own bond-pad pins on TopMetal2 as signal nets above Metal5; that row is a fault of the
@@ -56,16 +58,16 @@ command, and `make check-layout`, which finds every signal wire on Metal1 to Met
 Closed: the specification and interface, the reference model and its cases, the frozen RTL with
 its bench, coverage and mutants, the constraints of the three modes, and the flow from RTL to a
 routed, filled and sealed GDS with hand-off views: synthesis, floorplan, scan, grid, placement,
-clock tree with test-mode balancing of the sample tree, shift-mode hold repair, global and
-detailed routing, the final database, GDS and views. A
-whole sign-off run (r07) has been made, and LVS passes.
+clock tree with test-mode balancing of the sample and SPI trees, shift-mode hold repair, global and
+detailed routing, the final database, GDS and views. Whole sign-off runs have been made (r07, and
+r10 to r12 with drc in a run of its own); in r12 setup, hold and the shift port skew pass in every
+mode and corner, and LVS passes. `make grid-ir` and `make check-current` ran on r11, not on r12.
 
-Open, each in `signoff/pending`: hold on the sample inputs after routing (the repair stage on
-the routed database, `make eco`, met hold in run r09, but its new routing broke the minimum-area
-rule, so `make final` keeps the routed database of r08), the
-shift-mode port skew of the SPI registers, three capacitance misses, the density of Metal2 and
-Metal3 fill (the fill was extended in `flow/gds.py` and has not been through the deck), and
-unknown scan outputs after reset in the four-state run.
+Open, each in `signoff/pending`: 7 slew and 2 capacitance misses at the slow corner, and the
+last Metal2 density window of the drc check on the r11 GDS (the r12 GDS, with more fill, passes
+the kit's density deck run by hand but has not been through the drc check). The repair stage on
+the routed database (`make eco`) is not used: its new routing broke the minimum-area rule in run
+r09, and hold is now met by the global-route stage.
 
 ## Building and testing
 
