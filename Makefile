@@ -165,15 +165,13 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/drt.hash
 
 # repair on the routed database
 $(STAMPS)/eco.hash: FORCE | $(BUILD_DIR)/5_2_route.odb
-	$(call input_hash,$(BUILD_DIR)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/hold.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/hold.tcl $(COMMON))
 
 $(BUILD_DIR)/6_1_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,6_1_eco,$(OPENROAD) flow/eco.tcl)
 
 # final database, GDS and hand-off views
-# The repair stage's database (make eco) is not taken by default: its routing
-# broke the minimum-area rule in run r09.
-export FINAL_SOURCE ?= $(BUILD_DIR)/5_2_route.odb
+export FINAL_SOURCE ?= $(BUILD_DIR)/6_1_eco.odb
 KLAYOUT ?= klayout
 KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 VIEWS := $(BUILD_DIR)/views

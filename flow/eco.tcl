@@ -1,3 +1,5 @@
+# Repair on the routed database: the slew and capacitance misses that only
+# the extracted wires show, and hold endpoints within the margin.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/hold.tcl
 load_stage $build_dir/5_2_route.odb
@@ -7,97 +9,174 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-
-# eco settings
-# Extraction here uses the platform's nominal rules at both corners, while
-# sign-off scales them by about 11% towards each corner, so both margins are
-# kept above that difference.
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set diode_cell sg13g2_antennanp
-set setup_margin 0.1
-set hold_margin 0.05
-set slew_margin 20
-set cap_margin 20
 set route_end_iteration 64
 set antenna_rounds 3
-set rcx_rules $platform_dir/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
-
-proc extract {} {
-  global rcx_rules build_dir
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/eco.spef
-  foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/eco.spef
-  }
-}
-
-proc timing_summary {label} {
-  set line $label
-  foreach scene {slow fast} {
-    set corner [sta::find_scene $scene]
-    append line [format "  %s setup %7.3f hold %7.3f" $scene \
-      [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
-  }
-  return $line
-}
 
 # net names
 # A net that shares its name with an instance (the lockup latch tie cells)
-# makes SPEF and Verilog readers mistake its nodes for pins, so it is renamed.
+# makes SPEF and Verilog readers mistake its nodes for pins, so it is renamed
+# here as in the final stage, and the database is written for the extraction.
 foreach inst [$block getInsts] {
   set net [$block findNet [$inst getName]]
   if {$net ne "NULL"} {
     $net rename [$inst getName]_net
   }
 }
+write_db $build_dir/eco_input.odb
+
+# eco settings
+# Sign-off extracts the routed wires with the kit's OpenRCX rules and scales
+# the capacitance of the nominal extraction by 1.12 at the slow corner and by
+# 0.88 at the fast one (the C_UNIT of its SPEF files). The same scaling is
+# applied here, so that the repair sees sign-off's figures, and a small margin
+# is kept on top.
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+set corner_cap_scale {slow 1.12 fast 0.88}
+set slew_margin 10
+set cap_margin 10
+set hold_margin 0.03
+set hold_cell sg13g2_dlygate4sd3_1
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+# The wires are extracted from the written database in a session of its own
+# (see extract.tcl), and the SPEF is read once for each corner with its scale.
+proc extract {odb label} {
+  global rcx_rules build_dir corner_cap_scale extract_script
+  set spef $build_dir/eco_$label.spef
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_RULES) $rcx_rules
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -exit -no_splash $extract_script >@ stdout 2>@ stderr
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "$spef has no C_UNIT of 1 PF"
+  }
+  dict for {corner scale} $corner_cap_scale {
+    set scaled $build_dir/eco_${label}_$corner.spef
+    set out [open $scaled w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc timing_summary {label} {
+  set line [format "%-8s" $label]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    append line [format "  %s setup %7.3f hold %7.3f" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  return $line
+}
+
+# Pins over the Liberty slew and capacitance limits, pad pins left out (their
+# board load is sign-off's [[timing.macro_pin]] entry, not a repair target).
+proc electrical_violators {} {
+  set pins {}
+  foreach kind {max_slew max_capacitance} {
+    foreach corner {slow fast} {
+      sta::redirect_string_begin
+      set failed [catch {report_check_types -$kind -violators -corner $corner} message]
+      set report [sta::redirect_string_end]
+      if {$failed} {
+        error "report_check_types -$kind at $corner: $message"
+      }
+      foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.e+]+\s+[-0-9.e+]+\s+[-0-9.e+]+ \(VIOLATED\)$} $report] {
+        if {![string match *u_io/pad $pin]} {
+          dict set pins "$kind $corner $pin" 1
+        }
+      }
+    }
+  }
+  return [dict keys $pins]
+}
 
 # timing on the routed wires
 set_propagated_clock [all_clocks]
-extract
-set summary [list [timing_summary "routed"]]
-puts [lindex $summary end]
+set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
+extract $build_dir/eco_input.odb routed
+set summary [list [timing_summary routed]]
+set violators [electrical_violators]
+lappend summary "routed   [llength $violators] slew or capacitance violations: [join [lrange $violators 0 9] {, }]"
+puts [join $summary \n]
 
+# cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+
+# driver buffers
 proc iterm_location {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-
-# cells before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Run r13, the first of this stage, left u_core.u_slice2.total_sat_reg/Q at
+# 323.2 fF against 300: repair_design may not resize the scan flops (they are
+# dont_use), and it did not buffer the long wire next to the driver, which
+# carries the load. Each net over a limit on the extracted wires therefore
+# gets a buffer beside its driver that takes all its loads.
+set driver_buffer sg13g2_buf_4
+set violating_nets {}
+foreach entry $violators {
+  set name [lindex $entry 2]
+  set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+  dict set violating_nets [[$iterm getNet] getName] [$iterm getNet]
 }
+set buffered {}
+dict for {net_name net} $violating_nets {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {[$pin isInputSignal]} {
+      lappend loads [$pin getName]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "net $net_name has no driver"
+  }
+  lassign [iterm_location $driver] x y
+  insert_buffer -net $net_name -load_pins $loads -buffer_cell $driver_buffer \
+    -location [list $x $y] -buffer_name eco_driver
+  dict set buffered $net_name [$driver getName]
+}
+puts "eco: [dict size $buffered] nets buffered at their drivers: [dict values $buffered]"
 
-# repair
-# test_mode is freed for repair_design, as in the earlier stages. The report
-# outputs keep their hold check out of this session, as in the tree repair,
-# because two corners in one session mix the rpt_clk latency.
-remove_fillers
+# test_mode is freed for repair_design, as in the earlier stages.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -verbose -setup_margin $setup_margin -repair_tns 100
-set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
-repair_timing -hold -verbose -hold_margin $hold_margin
-
-# hold endpoints that repair_timing leaves (see hold.tcl)
-set hold_count [repair_hold_endpoints $hold_margin sg13g2_dlygate4sd3_1 8 eco_hold]
+set hold_count [repair_hold_endpoints $hold_margin $hold_cell 4 eco_hold]
 puts "eco: $hold_count delay cells on hold endpoints"
 
 # legalization of new and resized cells only
 set locked {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
   }
 }
 detailed_placement
@@ -105,46 +184,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: $changed new or resized cells"
+puts "eco: [llength $changed] new or resized cells"
 
-# routing again
-# The router reads the wires of a routed database back wrongly in a fresh
-# session: on the routed chip of run r07, with nothing changed, one pass over
-# it reported 495,480 markers, mostly on Metal1 and Metal2, and the
-# incremental global route of the first version of this stage left 464,470.
-# The placement is kept and every signal and clock wire of the core is routed
-# again from a new global route. Nets between a pad and its bond pad keep
-# their wires.
-proc pad_only {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isPad] && [$master getName] ne "bondpad_70x70"} {
-      return 0
+# The wires of every net on a new or resized cell are routed again.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
     }
   }
-  return 1
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && ![pad_only $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
 }
-puts "eco: $rerouted nets to route again"
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 \
-  -congestion_report_file $report_dir/eco_congestion.rpt \
-  -verbose
-global_connect
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # detailed route and antennas
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set route_options [list \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/eco_drc.rpt \
@@ -174,15 +236,20 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   close $drc
 }
 
-# timing after the eco
-extract
-lappend summary [timing_summary "eco"]
+write_db $build_dir/6_1_eco.odb
+
+# timing after the eco, on the written database
+extract $build_dir/6_1_eco.odb eco
+lappend summary [timing_summary eco]
+set violators [electrical_violators]
+lappend summary "eco      [llength $violators] slew or capacitance violations: [join [lrange $violators 0 9] {, }]"
 set handle [open $report_dir/eco.txt w]
 puts $handle [join $summary \n]
-puts $handle "new or resized cells $changed"
-puts $handle "nets routed again $rerouted"
+puts $handle "nets buffered at their drivers [dict size $buffered]"
+puts $handle "new or resized cells [llength $changed]"
+puts $handle "delay cells on hold endpoints $hold_count"
+puts $handle "nets routed again [dict size $touched]"
 puts $handle "unrouted nets $unrouted"
 puts $handle "router violations $violations"
 close $handle
-
-write_db $build_dir/6_1_eco.odb
+puts [join $summary \n]

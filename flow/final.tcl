@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-# An ECO database is passed in place of the routed one as FINAL_SOURCE.
-set source_odb $build_dir/5_2_route.odb
+# The source is the repaired routing (6_1_eco.odb), passed as FINAL_SOURCE.
+set source_odb $build_dir/6_1_eco.odb
 if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
   set source_odb $::env(FINAL_SOURCE)
 }
