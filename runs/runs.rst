@@ -126,6 +126,24 @@ that decided something is in the file named in the first column.
      - 0 router markers; drc not run (density deck by hand: no window)
      - 1,279,313
      - setup, hold and port skew pass; 7 slew and 2 capacitance misses
+   * - r13 (``r13_eco.rst``)
+     - repair on the routed database of r12, stage report only
+     - +0.438 (flow, sign-off's extraction)
+     - 0
+     - +0.031 (flow)
+     - 0
+     - 0 router markers
+     - not measured
+     - 8 of 9 slew and capacitance misses mended; ``total_sat`` left at 323 fF
+   * - r14 (``r13_eco.rst``)
+     - GDS, whole sign-off run
+     - +0.438
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers; deck: clean
+     - 1,279,593
+     - driver buffers in the repair stage; electrical passes; only the top-layer row open
 
 ``runs/signoff.csv`` holds the main figures of the latest sign-off run, written by
 ``signoff run --record``; later runs are compared with it.

@@ -12,7 +12,7 @@ The chip is one flat level, `hanoi`, with its pad ring, about 60,000 standard ce
 
 <img src="doc/images/hanoi_route.png" alt="Routed chip" width="420">
 
-The picture shows the routed chip of run r12: the signal wires on Metal2 to Metal5 over the
+The picture shows the routed chip of run r14: the signal wires on Metal2 to Metal5 over the
 symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros of
 slices 0 to 2 and the pad ring, with the grid and fill left out.
 
@@ -22,32 +22,31 @@ The design is not signed off. The RTL is frozen at commit 43e51f8 (the last chan
 and later RTL changes need a reason from a report, a review or a failing test. The outline is
 fixed with it: a 3,280 um square die and a 2,560 um core, where the routed chip of run r05 held
 1,242,982 um2 of cells and 2,240,674 um2 of macros, 53.2% of the core. The figures below come from
-run r12, built by `make` from commit 74f9ceb and run through every check of the sign-off command
-but drc, and from the drc check of run r11 (commit 449da63, marked), whose GDS differs from r12's
-in the tree stage's delay ahead of one register, a second repair at global route and four more
-Metal2 fill passes. Both are recorded in `runs/`.
+run r14: the routed database of run r12 (commit 74f9ceb) through the repair stage, the final
+database, GDS and views of commit b639f24, and one whole run of the sign-off command on it, drc
+included. Both runs are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r12) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r12) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r12) |
-| Bench runs on RTL | all pass | all pass | `bench` (r12) |
-| Bench runs, BIST included, on the synthesized and final netlists | all pass | 24 of 24 | `gatesim` (r12) |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | passed | `mutants` (r12) |
-| RTL coverage, lines and branches | 90% each | passed, with 8 written exclusions | `coverage` (r12) |
-| Final netlist against synthesis and RTL | equal | equal | `equiv`, `rtl` (r12) |
-| Utilization, cells and macros over the core | 53% routed | 53.73% | `make check-layout` (r12) |
-| Setup and hold in `func`, `shift`, `bist` at slow, typical and fast | no negative slack | setup +0.438 ns, hold +0.029 ns | `slack` (r12) |
-| Port registers near the mean clock arrival | 1.2 ns in shift | passed | `clocks` (r12) |
-| Slew and capacitance | Liberty and SDC limits | 7 slew and 2 capacitance misses at the slow corner, worst 2.806 ns against 2.507 and 323.2 fF against 300 | `electrical` (r12) |
-| Static IR drop at the simulated peak | within 1.6% | passed, an estimate on the typical-only SRAM power | `ir` (r12) |
-| Own IR and current density, symbol-2 burst and BIST phases | 1.6% and 56% of the LEF limits | 1.366% (VDD, symbol-2 burst) and 18.4%, estimates on the SRAM Liberty | `make grid-ir` (r11) |
-| Current density at the sign-off peak | 56% of the LEF limits | 50.7%, a Metal1 VDD strap | `make check-current` (r11) |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, pass | `make scan-shift` (r12) |
-| Four-state run after reset | no unknown output | pass, 23 outputs over 1,000 samples | `make four-state` (r12) |
-| LVS | clean | pass | `lvs` (r12) |
-| DRC | clean | one 800 um window of Metal2 at 24.967% against 25% (M2Fil.h); every other rule passes. The kit's density deck by hand on the r12 GDS finds no window | `drc` (r11, marked) |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r14) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r14) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r14) |
+| Bench runs on RTL | all pass | all pass | `bench` (r14) |
+| Bench runs, BIST included, on the synthesized and final netlists | all pass | 24 of 24 | `gatesim` (r14) |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | passed | `mutants` (r14) |
+| RTL coverage, lines and branches | 90% each | passed, with 8 written exclusions | `coverage` (r14) |
+| Final netlist against synthesis and RTL | equal | equal | `equiv`, `rtl` (r14) |
+| Utilization, cells and macros over the core | 53% routed | 53.74% | `make check-layout` (r14) |
+| Setup and hold in `func`, `shift`, `bist` at slow, typical and fast | no negative slack | setup +0.438 ns, hold +0.031 ns | `slack` (r14) |
+| Port registers near the mean clock arrival | 1.2 ns in shift | passed | `clocks` (r14) |
+| Slew and capacitance | Liberty and SDC limits | passed | `electrical` (r14) |
+| Static IR drop at the simulated peak | within 1.6% | passed, an estimate on the typical-only SRAM power | `ir` (r14) |
+| Own IR and current density, symbol-2 burst and BIST phases | 1.6% and 56% of the LEF limits | 1.366% (VDD, symbol-2 burst) and 18.4%, estimates on the SRAM Liberty | `make grid-ir` (r14) |
+| Current density at the sign-off peak | 56% of the LEF limits | 50.7%, a Metal1 VDD strap | `make check-current` (r14) |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, pass | `make scan-shift` (r14) |
+| Four-state run after reset | no unknown output | pass, 23 outputs over 1,000 samples | `make four-state` (r14) |
+| LVS | clean | pass | `lvs` (r14) |
+| DRC | clean | pass: main, extra and density decks (Metal2 37.07% of the die, no window under its limit); the 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not counted by the command | `drc` (r14) |
 
 Open items stand in `signoff/pending`, each with its figure. The sign-off routing check counts the
 pad cells' own bond-pad pins on TopMetal2 as signal nets above Metal5; that row is a fault of the
@@ -59,15 +58,16 @@ Closed: the specification and interface, the reference model and its cases, the 
 its bench, coverage and mutants, the constraints of the three modes, and the flow from RTL to a
 routed, filled and sealed GDS with hand-off views: synthesis, floorplan, scan, grid, placement,
 clock tree with test-mode balancing of the sample and SPI trees, shift-mode hold repair, global and
-detailed routing, the final database, GDS and views. Whole sign-off runs have been made (r07, and
-r10 to r12 with drc in a run of its own); in r12 setup, hold and the shift port skew pass in every
-mode and corner, and LVS passes. `make grid-ir` and `make check-current` ran on r11, not on r12.
+detailed routing, the repair stage on the routed database (`make eco`), the final database, GDS
+and views. Whole sign-off runs have been made (r07, r10 to r12 with drc in a run of their own,
+and r14 in one run, drc included). In r14 every check passes but the routing check's top-layer
+row; the run's last line reads SIGNOFF FAIL only because the `signoff/pending` rows of the
+electrical and drc checks had nothing left under them, and both rows are removed. The project's
+own checks (`scan-shift`, `four-state`, `check-layout`, `grid-ir`, `check-current`)
+pass on r14.
 
-Open, each in `signoff/pending`: 7 slew and 2 capacitance misses at the slow corner, and the
-last Metal2 density window of the drc check on the r11 GDS (the r12 GDS, with more fill, passes
-the kit's density deck run by hand but has not been through the drc check). The repair stage on
-the routed database (`make eco`) is not used: its new routing broke the minimum-area rule in run
-r09, and hold is now met by the global-route stage.
+Open, in `signoff/pending`: the routing check's top-layer row, a fault of the command (see
+above), for which `make check-layout` stands in. Nothing else is open.
 
 ## Building and testing
 
@@ -83,7 +83,8 @@ check on the placed database, and the floorplan check. It ends with a line of th
 `N passed, N failed`.
 
 Stages can be run one at a time with `make synth`, `make floorplan`, `make place`, `make cts`,
-`make global-route`, `make route`, `make eco`, `make final`, `make gds` and `make views`. `make signoff`
+`make global-route`, `make route`, `make eco` (repair on the routed database; `make final` takes
+its result), `make final`, `make gds` and `make views`. `make signoff`
 rebuilds the chip to GDS and the views, runs the sign-off command and then the project's own
 checks: `scan-shift`, `four-state`, `check-layout`, `check-current` and `grid-ir`. Each own check
 has a self-test target (for example `make scan-shift-selftest`) that passes only when the check
