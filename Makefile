@@ -158,14 +158,14 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
 $(STAMPS)/drt.hash: FORCE | $(BUILD_DIR)/5_1_grt.odb
-	$(call input_hash,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_rounds.tcl $(COMMON))
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/drt.hash
 	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
 # repair on the routed database
 $(STAMPS)/eco.hash: FORCE | $(BUILD_DIR)/5_2_route.odb
-	$(call input_hash,$(BUILD_DIR)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/hold.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/5_2_route.odb $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/hold.tcl flow/route_rounds.tcl $(COMMON))
 
 $(BUILD_DIR)/6_1_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,6_1_eco,$(OPENROAD) flow/eco.tcl)

@@ -2,6 +2,7 @@
 # the extracted wires show, and hold endpoints within the margin.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/route_rounds.tcl
 load_stage $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
@@ -9,10 +10,6 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set diode_cell sg13g2_antennanp
-set route_end_iteration 64
-set antenna_rounds 3
 
 # net names
 # A net that shares its name with an instance (the lockup latch tie cells)
@@ -202,39 +199,10 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# detailed route and antennas
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set route_options [list \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $diode_cell
-  filler_placement $filler_cells
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $report_dir/eco_antennas.txt
-
-# checks
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set drc [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
+# fill, detailed route and antennas
+place_fillers
+route_with_antennas eco
+lassign [route_checks eco] unrouted violations
 
 write_db $build_dir/6_1_eco.odb
 

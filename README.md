@@ -69,6 +69,23 @@ pass on r14.
 Open, in `signoff/pending`: the routing check's top-layer row, a fault of the command (see
 above), for which `make check-layout` stands in. Nothing else is open.
 
+## Known weaknesses
+
+- Two mutants survive the mutant check of run r14, which passes its bars: the test clock input
+  of the report divider's clock mux inverted (`rtl/hanoi_clock_mux.sv`, line 8, at
+  `u_core.u_divider_clock_mux`), and `u_core.u_detect.in_valid` held at 1 in the detector's noise
+  sum (`rtl/hanoi_detect.sv`, line 219). No better test has been written for either yet.
+- The estimates before routing miss long nets: `u_core.u_slice2.total_sat` read 150 fF on the
+  placement estimate and 323 fF on the routed wires (r12). Slew and capacitance are closed by the
+  repair stage on the routed database, which takes sign-off's capacitance scale by corner (1.12
+  slow, 0.88 fast, as read from the command's SPEF files) and keeps 10% on top.
+- Scan flops are kept from resizing, so a scan flop that drives a long net gets a buffer.
+- Every flop has a reset pin, so the flops without a reset take a tie cell: 8,168 of the 9,344
+  `sg13g2_tiehi` cells in the final database of r14 hold a flop's reset high.
+- The Booth partial-product code is written twice, in the accumulator and in the FFT
+  multiplier; with the RTL frozen it stays so.
+- Power and IR figures rest on the SRAMs' typical-only Liberty power and are estimates.
+
 ## Building and testing
 
 The test command, which CI runs, is:
@@ -111,7 +128,7 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2` with the flow platform folder in
 | `tests/cases/` | stimulus and expected report frames written by the model |
 | `constraints/` | SDC for the `func`, `shift` and `bist` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan, layout, scan shift, four-state, grid IR and current density |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and run records |
