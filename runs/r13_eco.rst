@@ -1,6 +1,6 @@
-==========================================
-r13 and r14: repair on the routed database
-==========================================
+=========================================
+r13 to r15: repair on the routed database
+=========================================
 
 Both runs start from the routed database of r12 (``5_2_route.odb``, commit 74f9ceb, unchanged
 up to detailed routing) and run only the repair stage (``make eco``), then ``make final gds
@@ -131,6 +131,16 @@ from their typical Liberty, so the figures are estimates.
 ``make check-current`` on the currents of r14's sign-off ``ir`` check (``CURRENT_CSV`` set to
 ``build/signoff/r14/ir``) passes, worst 50.7% of the LEF limit against 56%, a Metal1 VDD strap
 at (2915.26, 1391.04) um, as on r11.
+
+r15: rebuild at commit 110bab9
+------------------------------
+
+After the fill, routing and antenna code of the routing and repair stages moved into one shared
+file (``flow/route_rounds.tcl``), ``make gds`` rebuilt the chip from r14's global-route database in
+a new folder at 8 threads: the routed database (``5_2_route.odb``), the repaired one
+(``6_1_eco.odb``) and ``final.odb`` came out byte-identical to r14's (same SHA-256), and
+``final.gds`` differs from r14's only in the time stamps of its records (3,372 bytes, same size).
+Route 20 minutes, repair 10, GDS 20.
 
 The drc check of r12
 --------------------

@@ -144,6 +144,15 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: clean
      - 1,279,593
      - driver buffers in the repair stage; electrical passes; only the top-layer row open
+   * - r15 (``r13_eco.rst``)
+     - GDS, rebuilt from r14's global-route database at commit 110bab9
+     - as r14
+     - as r14
+     - as r14
+     - 0
+     - 0 router markers
+     - 1,279,593
+     - shared routing code; databases byte-identical to r14's, GDS differs only in time stamps
 
 ``runs/signoff.csv`` holds the main figures of the latest sign-off run, written by
 ``signoff run --record``; later runs are compared with it.

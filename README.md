@@ -24,7 +24,9 @@ fixed with it: a 3,280 um square die and a 2,560 um core, where the routed chip 
 1,242,982 um2 of cells and 2,240,674 um2 of macros, 53.2% of the core. The figures below come from
 run r14: the routed database of run r12 (commit 74f9ceb) through the repair stage, the final
 database, GDS and views of commit b639f24, and one whole run of the sign-off command on it, drc
-included. Both runs are recorded in `runs/`.
+included. A rebuild from the global-route database at commit 110bab9 gave byte-identical routed,
+repaired and final databases, and a GDS that differs only in its time stamps. The runs are
+recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
