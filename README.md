@@ -76,7 +76,12 @@ above), for which `make check-layout` stands in. Nothing else is open.
 - Two mutants survive the mutant check of run r14, which passes its bars: the test clock input
   of the report divider's clock mux inverted (`rtl/hanoi_clock_mux.sv`, line 8, at
   `u_core.u_divider_clock_mux`), and `u_core.u_detect.in_valid` held at 1 in the detector's noise
-  sum (`rtl/hanoi_detect.sv`, line 219). No better test has been written for either yet.
+  sum (`rtl/hanoi_detect.sv`, line 219). No better test has been written for either yet. The
+  first shows only in test mode while a report is sent, since the `rpt_clk` register follows a
+  phase that is 0 outside reports; no bench run sends a report in test mode. For the second, a
+  reading of the RTL (not a proof) finds the noise sum taken one cycle after a channel's last bin,
+  before a held `in_valid` could add to it; whether `in_valid` can fall within a channel's bins was
+  not checked.
 - The estimates before routing miss long nets: `u_core.u_slice2.total_sat` read 150 fF on the
   placement estimate and 323 fF on the routed wires (r12). Slew and capacitance are closed by the
   repair stage on the routed database, which takes sign-off's capacitance scale by corner (1.12
