@@ -64,12 +64,15 @@ detailed routing, the repair stage on the routed database (`make eco`), the fina
 and views. Whole sign-off runs have been made (r07, r10 to r12 with drc in a run of their own,
 and r14 in one run, drc included). In r14 every check passes but the routing check's top-layer
 row; the run's last line reads SIGNOFF FAIL only because the `signoff/pending` rows of the
-electrical and drc checks had nothing left under them, and both rows are removed. The project's
+electrical and drc checks had nothing left under them. Both rows are removed, and the electrical
+and routing checks run again with the new list read PASS and OPEN (the drc check was not run
+again). The project's
 own checks (`scan-shift`, `four-state`, `check-layout`, `grid-ir`, `check-current`)
 pass on r14.
 
 Open, in `signoff/pending`: the routing check's top-layer row, a fault of the command (see
-above), for which `make check-layout` stands in. Nothing else is open.
+above), for which `make check-layout` stands in. No other check is open; the known weaknesses
+follow.
 
 ## Known weaknesses
 
