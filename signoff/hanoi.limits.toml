@@ -110,3 +110,7 @@ max = 2400
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10758400  # 3,280 um square, the outline fixed at RTL freeze for 53% core utilization
