@@ -31,7 +31,7 @@ PLACED := $(BUILD_DIR)/3_5_place_repaired.odb
   ci-function ci-place ci-early ci-floorplan cts global-route route eco final gds views \
   netlist scan-shift four-state scan-shift-selftest four-state-selftest \
   check-layout check-current grid-ir activity check-layout-selftest check-current-selftest \
-  grid-ir-selftest signoff image clean FORCE
+  grid-ir-selftest signoff image paths handoff clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -175,11 +175,13 @@ export FINAL_SOURCE ?= $(BUILD_DIR)/6_1_eco.odb
 KLAYOUT ?= klayout
 KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 VIEWS := $(BUILD_DIR)/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift bist
 
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
 # final database, DEF and netlist
 $(STAMPS)/final.hash: FORCE | $(FINAL_SOURCE)
@@ -197,10 +199,13 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds.hash
 
 # views, one corner a session
 $(STAMPS)/views.hash: FORCE | $(BUILD_DIR)/final.odb
-	$(call input_hash,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v constraints/func.sdc constraints/common.sdc flow/views.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(wildcard constraints/*.sdc) flow/views.tcl flow/mode_sdc.tcl $(COMMON))
 
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views.hash
 	$(call run_stage,6_4_views_$*,env VIEW_CORNER=$* SDC_FILE=constraints/func.sdc $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views.hash
+	$(call run_stage,6_4_sdc_$*,env VIEW_MODE=$* $(OPENROAD) flow/mode_sdc.tcl)
 
 # own physical checks
 PHYS_DIR ?= build/phys
@@ -384,6 +389,28 @@ four-state-selftest: $(NETLIST)
 
 early: $(PLACED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACED) --out $(BUILD_DIR)/early
+
+# worst setup and hold path of each mode at the slow and fast corner, on the
+# final database with the sign-off command's parasitics
+PATHS_DIR := $(REPORTS)/paths
+SPEF_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+paths:
+	@mkdir -p $(PATHS_DIR)
+	@for mode in func shift bist; do for pair in $(SPEF_NAMES); do \
+	  corner=$${pair%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
+	  [ -f $$spef ] || { echo "FAIL $$spef is missing: run make signoff first"; exit 1; }; \
+	  echo "$$mode $$corner $$spef"; \
+	done; done | xargs -P 6 -n 3 sh -c 'env PATHS_CORNER=$$1 PATHS_SPEF=$$2 PATHS_ODB=$(BUILD_DIR)/final.odb \
+	  PATHS_SDC=constraints/$$0.sdc FLOW_THREADS=1 $(OPENROAD) scripts/paths.tcl > $(PATHS_DIR)/$$0_$$1.log 2>&1'
+	$(PYTHON) scripts/path_summary.py $(foreach mode,func shift bist,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode)_$(corner).log)) \
+	  | tee $(REPORTS)/paths.txt
+
+# hand-off set, from the final database and the reports of make signoff
+HANDOFF := $(BUILD_DIR)/handoff
+
+handoff: gds views
+	$(PYTHON) scripts/handoff.py --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) --phys $(PHYS_DIR) --out $(HANDOFF)
 
 # picture of the routed chip
 image: $(BUILD_DIR)/final.odb
