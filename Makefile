@@ -31,7 +31,7 @@ PLACED := $(BUILD_DIR)/3_5_place_repaired.odb
   ci-function ci-place ci-early ci-floorplan cts global-route route eco final gds views \
   netlist scan-shift four-state scan-shift-selftest four-state-selftest \
   check-layout check-current grid-ir activity check-layout-selftest check-current-selftest \
-  grid-ir-selftest signoff image paths handoff clean FORCE
+  grid-ir-selftest signoff image paths density handoff clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -405,6 +405,15 @@ paths:
 	  PATHS_SDC=constraints/$$0.sdc FLOW_THREADS=1 $(OPENROAD) scripts/paths.tcl > $(PATHS_DIR)/$$0_$$1.log 2>&1'
 	$(PYTHON) scripts/path_summary.py $(foreach mode,func shift bist,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode)_$(corner).log)) \
 	  | tee $(REPORTS)/paths.txt
+
+# local cell density of the placed design in 100 um bins
+DENSITY_ODB ?= $(PLACED)
+
+density:
+	@mkdir -p $(REPORTS)
+	env DENSITY_ODB=$(DENSITY_ODB) $(OPENROAD) scripts/cell_density.tcl > $(REPORTS)/density.txt 2>&1 \
+	  || { tail -5 $(REPORTS)/density.txt; exit 1; }
+	@grep -v "^map\|^OpenROAD\|^Features\|^This program\|^license" $(REPORTS)/density.txt | head -30
 
 # hand-off set, from the final database and the reports of make signoff
 HANDOFF := $(BUILD_DIR)/handoff

@@ -677,6 +677,18 @@ registers at both ends, and the slices send only magnitudes, indices and sums to
 The south-east quadrant holds no macro. It takes the detector, the BIST, the registers and the
 report logic, and the report registers are placed by the east pads.
 
+The south-east quadrant is the place of slice 3 in the eight-hypothesis floorplan, which the
+six-hypothesis build leaves empty. The detector takes the sums and magnitudes of all three slices
+and the report registers sit by the east pads, so the placer pulls the detector and report logic
+into the band between the slice rows rather than into the free quadrant. In the placed design of
+run r16 (`make density`, 100 um bins over the area that the macros leave free), the south-east
+quadrant holds 336,485 um2 of cells in 1.44 mm2 (23.3%), against 32.0% in the south-west, and the
+peak bin is 61.7% at (560, 1459) um in the west end of that band. The final database of the same
+routing reaches 72.1% in its peak bin, at (1060, 959) um, once the clock tree and the repairs are
+in. The whitespace is kept as it is while every margin holds. Where a margin has to be won
+(current density, hold or routing), the detector, report and slice 2 logic are to be spread into
+the quadrant with a placement region, judged at global route.
+
 Sizes
 -----
 
