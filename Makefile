@@ -218,7 +218,7 @@ IR_ODB ?= $(BUILD_DIR)/final.odb
 SELFTEST_ODB ?= $(PLACED)
 OPENROAD_PYTHON ?= openroad -python -exit -no_splash
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-IR_WINDOWS := sym2 bist_phase1 bist_phase2 bist_phase3
+IR_WINDOWS := sym2 idle bist_phase1 bist_phase2 bist_phase3
 PHYS_LOGS := $(PHYS_DIR)/logs
 
 # A step keeps its log and time and shows the verdict lines of the log.

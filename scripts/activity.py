@@ -158,8 +158,13 @@ def main():
             if "BENCH PASS" not in text:
                 raise ActivityError(f"run {test} did not pass on the netlist, see {log_path}")
             if test == "workload":
-                windows.append(("sym2", figure(text, "sym2_start_ns", log_path),
-                                figure(text, "sym2_end_ns", log_path)))
+                sym2_start = figure(text, "sym2_start_ns", log_path)
+                sym2_end = figure(text, "sym2_end_ns", log_path)
+                windows.append(("sym2", sym2_start, sym2_end))
+
+                # a burst's length of idle time, midway to the next burst
+                idle_start = (sym2_end + figure(text, "peak_start_ns", log_path)) // 2
+                windows.append(("idle", idle_start, idle_start + sym2_end - sym2_start))
             elif test == "bist":
                 for phase in (1, 2, 3):
                     windows.append((f"bist_phase{phase}", figure(text, f"bist_phase{phase}_start_ns", log_path),

@@ -55,7 +55,7 @@ def main():
     parser.add_argument("--phys", required=True)
     parser.add_argument("--design", default="hanoi")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--windows", nargs="+", default=["sym2", "bist_phase1", "bist_phase2", "bist_phase3"])
+    parser.add_argument("--windows", nargs="+", default=["sym2", "idle", "bist_phase1", "bist_phase2", "bist_phase3"])
     args = parser.parse_args()
 
     final = os.path.join(args.build, "final.odb")
