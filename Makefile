@@ -176,7 +176,7 @@ KLAYOUT ?= klayout
 KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 VIEWS := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift bist
+VIEW_MODES := func shift bist capture
 
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -390,20 +390,22 @@ four-state-selftest: $(NETLIST)
 early: $(PLACED)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACED) --out $(BUILD_DIR)/early
 
-# worst setup and hold path of each mode at the slow and fast corner, on the
-# final database with the sign-off command's parasitics
+# worst setup and hold paths of each mode at the slow and fast corner, on the
+# final database with the sign-off command's parasitics. The capture cycles
+# of scan test are reported too, although sign-off has no mode for them.
 PATHS_DIR := $(REPORTS)/paths
+PATH_MODES := func shift bist capture
 SPEF_NAMES := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
 paths:
 	@mkdir -p $(PATHS_DIR)
-	@for mode in func shift bist; do for pair in $(SPEF_NAMES); do \
+	@for mode in $(PATH_MODES); do for pair in $(SPEF_NAMES); do \
 	  corner=$${pair%%:*}; spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
 	  [ -f $$spef ] || { echo "FAIL $$spef is missing: run make signoff first"; exit 1; }; \
 	  echo "$$mode $$corner $$spef"; \
-	done; done | xargs -P 6 -n 3 sh -c 'env PATHS_CORNER=$$1 PATHS_SPEF=$$2 PATHS_ODB=$(BUILD_DIR)/final.odb \
+	done; done | xargs -P 8 -n 3 sh -c 'env PATHS_CORNER=$$1 PATHS_SPEF=$$2 PATHS_ODB=$(BUILD_DIR)/final.odb \
 	  PATHS_SDC=constraints/$$0.sdc FLOW_THREADS=1 $(OPENROAD) scripts/paths.tcl > $(PATHS_DIR)/$$0_$$1.log 2>&1'
-	$(PYTHON) scripts/path_summary.py $(foreach mode,func shift bist,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode)_$(corner).log)) \
+	$(PYTHON) scripts/path_summary.py $(foreach mode,$(PATH_MODES),$(foreach corner,slow fast,$(PATHS_DIR)/$(mode)_$(corner).log)) \
 	  | tee $(REPORTS)/paths.txt
 
 # local cell density of the placed design in 100 um bins

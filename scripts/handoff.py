@@ -70,7 +70,7 @@ def main():
     for corner in ("slow", "typ", "fast"):
         files[f"{design}_{corner}.lib"] = os.path.join(views, f"{design}_{corner}.lib")
         files[f"{design}_{corner}.spef"] = os.path.join(views, f"{design}_{corner}.spef")
-    for mode in ("func", "shift", "bist"):
+    for mode in ("func", "shift", "bist", "capture"):
         files[f"{design}_{mode}.sdc"] = os.path.join(views, f"{design}_{mode}.sdc")
     files["reports/em_peak.txt"] = os.path.join(args.phys, "logs", "check_current.log")
     for window in args.windows:

@@ -98,7 +98,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+", help="MODE_CORNER.log files of scripts/paths.tcl")
     args = parser.parse_args()
-    print(f"{'mode':6} {'corner':6} {'check':7} {'slack':>7} {'launch':>7} {'capture':>7} {'cell':>7} {'wire':>7} "
+    print(f"{'mode':7} {'corner':6} {'check':7} {'slack':>7} {'launch':>7} {'capture':>7} {'cell':>7} {'wire':>7} "
           f"{'port':>7} {'unc':>6} {'crpr':>6} {'lib':>6}  startpoint -> endpoint")
     failed = False
     for log in args.logs:
@@ -111,7 +111,7 @@ def main():
             continue
         for side, word in (("max", "setup"), ("min", "hold")):
             for rank, p in enumerate(paths[side], 1):
-                print(f"{mode:6} {corner:6} {word + ' ' + str(rank):7} {p['slack']:7.4f} {p['launch']:7.3f} "
+                print(f"{mode:7} {corner:6} {word + ' ' + str(rank):7} {p['slack']:7.4f} {p['launch']:7.3f} "
                       f"{p['capture']:7.3f} {p['cell']:7.3f} {p['wire']:7.3f} {p['external']:7.2f} "
                       f"{p['uncertainty']:6.3f} {p['crpr']:6.3f} {p['check']:6.3f}  {p['start']} -> {p['end']}")
     sys.exit(1 if failed else 0)
