@@ -83,7 +83,7 @@ Ports
      - in
      - south
      - ``sg13g2_IOPadIn``
-     - static, 1 only in shift mode
+     - static, 1 only in scan test
    * - ``scan_en``
      - in
      - south
@@ -111,7 +111,8 @@ Ports
      - pad ring, one pair on each side
 
 ``test_mode`` must be 0 in functional use. In shift mode ``scan_out[i]`` carries the last register
-of chain ``i``; in functional mode its value is not specified.
+of chain ``i``; in functional mode its value is not specified. The other ports in test mode are
+described in section Test mode.
 
 Sample port
 ===========
@@ -462,6 +463,19 @@ Outcomes of concurrent requests
        block not yet fully reported is cancelled. A frame in flight is aborted within one cycle with
        ``rpt_clk``, ``rpt_valid`` and ``rpt_data`` low, and it updates neither ``BLOCKS`` nor
        ``DETECT``.
+   * - ``DP_RST`` asserted in the symbol-3 burst
+     - No frame is sent for the block. The decisions already made for some of its channels are
+       discarded, and the bins of the channel in the detector do not resume. ``BLOCKS`` reads 0 and
+       ``DETECT`` keeps its value. After the release the next completed symbol is symbol 0 of a new
+       block, which is reported in full with block count 0.
+   * - ``BIST_START`` accepted in the symbol-3 burst (write 0x0007)
+     - As ``DP_RST`` in the symbol-3 burst, because BIST holds the datapath reset. Capture is held
+       until ``BIST_BUSY`` falls and then waits for ``smp_frame`` high. The next full block is
+       reported with block count 0.
+   * - Missing or misplaced ``smp_frame``, or ``CAP_RST``, while a burst runs
+     - The burst goes on, because it reads the bank that capture has finished, and the block of a
+       symbol-3 burst is reported in full. The frame rules and the capture reset act on the symbol
+       being captured only.
    * - Missing ``smp_frame`` (channel 0 expected, ``smp_frame`` low)
      - The word is discarded and counted in ``DROPPED``, ``FRAME_ERR`` is set, the symbol is
        abandoned, the symbol index is cleared and the port waits for ``smp_frame`` high.
@@ -481,3 +495,50 @@ Outcomes of concurrent requests
    * - Report frame ended early
      - Only a pin reset or ``DP_RST`` ends a frame early. The outputs go low and the block is not
        counted.
+
+Test mode
+=========
+
+``test_mode`` at 1 selects the scan configuration. With ``scan_en`` at 1 the registers shift along
+their chains (shift mode). With ``scan_en`` at 0 they load their functional next state, as in a
+scan capture cycle, and the chip differs from functional mode as follows:
+
+* ``core_clk`` clocks every register. It replaces ``smp_clk`` and ``spi_sck`` at their clock muxes,
+  and the ``rpt_clk`` register takes the rising ``core_clk`` edge instead of the falling one.
+* ``rst_n`` reaches every register without a synchronizer, and the clock gates are open.
+
+Capture cycles are constrained at the 25 MHz scan clock, as shift mode is, and the times below are
+in core cycles. ``test_mode`` may change while ``rst_n`` is low. It may also rise while
+``core_clk``, ``smp_clk`` and ``spi_sck`` are held low and ``spi_csn`` is high, and the chip then
+goes on from the state it has reached.
+
+.. list-table:: Ports with ``test_mode`` at 1 and ``scan_en`` at 0
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Behaviour
+   * - ``smp_data``, ``smp_frame``
+     - A word is taken in every ``core_clk`` period, I and ``smp_frame`` at the rising edge and Q at
+       the following falling edge. A word with ``smp_frame`` high that follows channel 15 restarts
+       the symbol at sample 0, so a symbol cannot pass from one sample to the next. A burst can
+       therefore start in test mode only for a symbol that was in its last sample when
+       ``test_mode`` rose.
+   * - ``smp_clk``, ``spi_sck``, ``spi_csn``
+     - Not used.
+   * - ``spi_mosi``, ``spi_miso``
+     - The SPI port runs one frame from the first rising ``core_clk`` edge after ``rst_n`` or
+       ``test_mode`` rises, with each rising ``core_clk`` edge in place of a rising ``spi_sck`` edge
+       and each falling edge in place of a falling one (section SPI port). It is idle after rising
+       edge 32. With ``spi_mosi`` low the frame reads ``ID``, and ``spi_miso`` carries 0xC0DE for
+       rising edges 17 to 32 and 0 at all other times.
+   * - ``rpt_clk``, ``rpt_valid``, ``rpt_data``
+     - The frame keeps its timing from ``T0`` (section Report port), and ``rpt_valid`` and
+       ``rpt_data`` change at the same rising edges. ``rpt_clk`` moves half a cycle later. It rises
+       at -2, at 0 and at 2w + 2 for w = 0 to 34, falls one cycle after each rise and stays low
+       from 71.
+
+In test mode every rising ``rpt_clk`` edge from 0 to 66 therefore comes with the launch of a word or
+with the fall of ``rpt_valid``, and word ``w`` is stable at the falling edge at 2w + 1. A block
+whose symbol-3 burst started before ``test_mode`` rose is reported with the same words as in
+functional mode.

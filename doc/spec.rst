@@ -463,6 +463,17 @@ The bursts of symbols 0 to 2 follow the same schedule up to the last bin and end
 to the accumulator. A burst takes the symbol buffer bank that capture has just filled, while the
 next symbol's samples are written into the other bank.
 
+A burst is never paused. The symbol buffer is read on 2,048 consecutive cycles, and the bins of each
+channel reach the detector on 128 consecutive cycles in output position order, so the noise sum and
+the strongest bin of a channel always cover all 128 bins. A capture reset and a missing or misplaced
+``smp_frame`` act only on the symbol being captured and on the symbol index, and a refused BIST
+start, a ``THRESH`` write and register reads do not reach the datapath, so the burst goes on through
+each of them. At the specified sample rate the next symbol completes at least 102,400 cycles
+(2,048 words) after the one that started the burst. Only the pin reset and the datapath reset,
+which BIST holds while it runs, stop a burst, and they drop it whole. The detector makes no further
+decision for the block and no frame is sent for it. The next completed symbol is then symbol 0 of a
+new block, so the bins of a channel never resume after a stop.
+
 A write to ``THRESH`` that takes effect before ``E_buf`` is used for the block, and one that takes
 effect after ``E_buf + 3`` is used from the next block.
 
@@ -555,7 +566,7 @@ Clocks
    * - ``core_clk``
      - pad ``core_clk``
      - 10 ns, 40 ns in shift
-     - rising, falling for the ``rpt_clk`` divider
+     - rising, falling for the ``rpt_clk`` divider outside test mode
      - func, bist, shift
    * - ``smp_clk``
      - pad ``smp_clk``
@@ -583,9 +594,13 @@ burst and close between bursts.
 
 In ``shift`` mode ``test_mode`` is 1 and ``core_clk`` carries the 25 MHz scan clock to all
 registers, including those normally clocked by ``smp_clk``, ``spi_sck`` and the ``rpt_clk`` divider,
-through ``hanoi_clock_mux``. All internal asynchronous resets then come from ``rst_n`` through
-``hanoi_reset_mux``, which keeps shifting from resetting a chain, and clock gates open through their
-test enable. There are four scan chains, balanced within 5%. A lockup latch is placed where a chain
+through ``hanoi_clock_mux``. The divider register then takes the rising edge like every other
+``core_clk`` register, and the registers that ``smp_clk`` and ``spi_sck`` clock on their falling
+edges take the falling ``core_clk`` edge. All internal asynchronous resets then come from ``rst_n``
+through ``hanoi_reset_mux``, which keeps shifting from resetting a chain, and clock gates open
+through their test enable. Clocks and resets are the same with ``scan_en`` at 0, when the registers
+load their functional next state, and Hanoi-CPD interface, section Test mode, gives the ports in that
+case. There are four scan chains, balanced within 5%. A lockup latch is placed where a chain
 passes between clock trees, and no chain ends on the first stage of a synchronizer. In ``bist`` mode
 the macros' ``BIST_EN`` pins are 1 and the BIST ports are timed at 100 MHz.
 

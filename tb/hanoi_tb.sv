@@ -107,11 +107,13 @@ module hanoi_tb;
   // clocks and time
 
   real core_period = 10.0;
+  bit core_clk_held = 1'b0;
 
+  // a held clock skips whole periods, so later edges stay on the same grid
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      #(core_period / 2.0) core_clk = 1'b1;
+      #(core_period / 2.0) core_clk = !core_clk_held;
       #(core_period / 2.0) core_clk = 1'b0;
     end
   end
@@ -190,8 +192,10 @@ module hanoi_tb;
         end
         #(SMP_PERIOD / 4.0);
       end else begin
-        smp_frame = 1'b0;
-        smp_data = '0;
+        if (!test_mode) begin
+          smp_frame = 1'b0;
+          smp_data = '0;
+        end
         #(SMP_PERIOD);
       end
     end
@@ -381,12 +385,12 @@ module hanoi_tb;
 
   always @(rpt_data or rpt_valid) begin
     report_change = $realtime;
-    if (reset_acted && report_running && $realtime == report_rise)
+    if (reset_acted && !test_mode && report_running && $realtime == report_rise)
       fail("rpt_data or rpt_valid changed at a rising rpt_clk edge");
   end
 
   always @(posedge rpt_clk) begin
-    if (reset_acted) begin
+    if (reset_acted && !test_mode) begin
       if (!report_running) begin
         report_running = 1'b1;
         report_start = $realtime;
@@ -426,13 +430,13 @@ module hanoi_tb;
   end
 
   always @(negedge rpt_clk) begin
-    if (reset_acted && report_running && !abort_allowed &&
+    if (reset_acted && !test_mode && report_running && !abort_allowed &&
         ($realtime - report_rise > core_period + 0.001 || $realtime - report_rise < core_period - 0.001))
       fail($sformatf("rpt_clk high for %0.3f ns", $realtime - report_rise));
   end
 
   always @(posedge rpt_valid) begin
-    if (reset_acted) begin
+    if (reset_acted && !test_mode) begin
       if (!report_running) fail("rpt_valid rose while rpt_clk is stopped");
       else if (report_valid_rise < 0.0) report_valid_rise = $realtime;
     end
@@ -467,9 +471,22 @@ module hanoi_tb;
         fail("report outputs or spi_miso unknown");
       if (rpt_valid === 1'b0 && rpt_data !== 16'h0000)
         fail($sformatf("rpt_data is 0x%04h while rpt_valid is low", rpt_data));
-      if (spi_csn === 1'b1 && spi_miso !== 1'b0)
+      if (spi_csn === 1'b1 && spi_miso !== 1'b0 && !test_mode)
         fail("spi_miso high while spi_csn is high");
     end
+  end
+
+  // in test mode the report registers and the rpt_clk divider all move on rising core_clk edges
+  function automatic bit at_core_rise(input real t);
+    real cycles;
+    cycles = (t - core_period / 2.0) / core_period;
+    cycles = cycles - $floor(cycles + 0.5);
+    return cycles < 1.0e-6 && cycles > -1.0e-6;
+  endfunction
+
+  always @(rpt_clk or rpt_valid or rpt_data) begin
+    if (reset_acted && test_mode && rst_n === 1'b1 && !at_core_rise($realtime))
+      fail($sformatf("report outputs changed between rising core_clk edges in test mode (rpt_clk %b)", rpt_clk));
   end
 
   task automatic expect_outputs_low(input string what);
@@ -961,8 +978,12 @@ module hanoi_tb;
     check_block_registers(case_frame, 1, "after a refused BIST");
     reg_expect(ADDR_DROPPED, 16'h0000, "DROPPED after BIST");
 
-    // a second run clears the result of the first when it starts
-    reg_write(ADDR_CTRL, CAP_RST | DP_RST | BIST_START);
+    // a second run clears the result of the first when it starts; started in the symbol-3 burst,
+    // while channel 6 is in the detector, it drops the block
+    first = queue_symbols(0, 4);
+    wait_mark(first + 3, fall);
+    buffering = buffering_edge(fall);
+    reg_write_at(ADDR_CTRL, CAP_RST | DP_RST | BIST_START, buffering + 1000.0 * core_period);
     started = spi_rise_time[24];
     reg_expect(ADDR_STATUS, BIST_BUSY, "STATUS after the second BIST_START");
     reg_write(ADDR_CTRL, 16'h0000);
@@ -981,6 +1002,15 @@ module hanoi_tb;
     end
     reg_expect(ADDR_BIST_FAIL, 16'h0000, "BIST_FAIL after the second run");
     reg_expect(ADDR_CTRL, 16'h0000, "CTRL after the second run");
+    expect_no_report("block with BIST started in its last burst");
+    reg_expect(ADDR_BLOCKS, 16'h0000, "BLOCKS after BIST in a last burst");
+    reg_expect(ADDR_DETECT, detect_flags(case_frame), "DETECT after BIST in a last burst");
+    reg_expect(ADDR_DROPPED, 16'h0000, "DROPPED after BIST in a last burst");
+
+    // the next block is reported in full and counted from 0
+    first = queue_symbols(0, 4);
+    expect_block(first, case_frame, 0, "block after BIST in a last burst", buffering);
+    check_block_registers(case_frame, 1, "after BIST in a last burst");
 
     // two more runs, each read once 3 cycles before or after BIST_BUSY falls, timed from the write
     // because read and write requests reach the core by the same path and keep the distance of
@@ -1064,6 +1094,7 @@ module hanoi_tb;
 
   task automatic test_datapath_reset();
     int first;
+    int dropped;
     int first_again;
     int mark;
     real fall;
@@ -1082,6 +1113,7 @@ module hanoi_tb;
         mark = queue_symbols(3, 1);
         void'(queue_symbols(3, 1));
         first = queue_symbols(0, 4);
+        dropped = queue_symbols(0, 4);
         first_again = queue_symbols(0, 4);
       end
     join
@@ -1107,6 +1139,18 @@ module hanoi_tb;
     abort_allowed = 1'b0;
     reg_expect(ADDR_STATUS, 16'h0000, "STATUS after DP_RST");
 
+    // DP_RST in the symbol-3 burst, while channel 6 is in the detector, drops the block whole
+    reg_read(ADDR_PROC_CYCLES, cycles);
+    wait_mark(dropped + 3, fall);
+    buffering = buffering_edge(fall);
+    reg_write_at(ADDR_CTRL, DP_RST, buffering + 1000.0 * core_period);
+    reg_write(ADDR_CTRL, 16'h0000);
+    wait_until(buffering + (REPORT_LATENCY + 2 * FRAME_WORDS + 8) * core_period);
+    expect_no_report("block with DP_RST in its last burst");
+    reg_expect(ADDR_BLOCKS, 16'h0000, "BLOCKS after DP_RST in a last burst");
+    reg_expect(ADDR_DETECT, 16'h0000, "DETECT after DP_RST in a last burst");
+    reg_expect(ADDR_PROC_CYCLES, cycles, "PROC_CYCLES after DP_RST in a last burst");
+
     expect_block(first_again, case_frame, 0, "block after DP_RST", buffering);
     check_block_registers(case_frame, 1, "after DP_RST");
     reg_expect(ADDR_DROPPED, 16'h0000, "DROPPED after DP_RST");
@@ -1119,6 +1163,76 @@ module hanoi_tb;
     reg_expect(ADDR_DETECT, detect_flags(case_frame), "DETECT after DP_RST between frames");
     reg_expect(ADDR_PROC_CYCLES, cycles, "PROC_CYCLES after DP_RST between frames");
     reg_expect(ADDR_THRESH, case_thresh, "THRESH after DP_RST between frames");
+  endtask
+
+  // test_mode rises, with every clock held low, between channel 15's decision and the frame, so
+  // that the frame of a block processed in functional mode leaves in test mode. A block cannot be
+  // captured in test mode, where every core_clk period carries a sample word.
+  task automatic test_mode_block(input int first, input frame_t expected);
+    real fall;
+    real buffering;
+    real first_edge;
+    real frame_start;
+    logic [15:0] value;
+    bit expected_clk;
+    bit expected_valid;
+    int mismatches = 0;
+
+    wait_mark(first + 3, fall);
+    buffering = buffering_edge(fall);
+    wait_until(buffering + (PROCESS_LIMIT + 50.75) * core_period);
+    if (smp_clk !== 1'b0 || spi_sck !== 1'b0 || spi_csn !== 1'b1) fail("test mode: clocks not idle at the switch");
+    core_clk_held = 1'b1;
+    wait_cycles(1);
+    test_mode = 1'b1;
+    wait_cycles(1);
+    core_clk_held = 1'b0;
+    first_edge = next_core_edge($realtime);
+    frame_start = buffering + (REPORT_LATENCY + 2) * core_period;
+
+    // spi_csn is ignored and a frame starts at the first rising edge; spi_mosi low reads ID
+    fork
+      begin
+        value = '0;
+        for (int e = 1; e <= 40; e++) begin
+          wait_until(first_edge + (e - 1.25) * core_period);
+          if (e >= 17 && e <= 32) value = {value[14:0], spi_miso};
+          else if (spi_miso !== 1'b0) fail($sformatf("test mode: spi_miso is %b before rising core_clk edge %0d", spi_miso, e));
+        end
+        if (value !== ID_VALUE) fail($sformatf("test mode: spi_miso carried 0x%04h, expected ID", value));
+      end
+
+      // rpt_clk high in the periods from -2 to 70 that start on an even cycle, word w from 2w to 2w + 1
+      begin
+        for (int n = -6; n <= 76; n++) begin
+          expected_clk = n >= -2 && n <= 70 && (n + 2) % 2 == 0;
+          expected_valid = n >= 0 && n <= 2 * FRAME_WORDS - 1;
+          for (int half = 0; half < 2; half++) begin
+            wait_until(frame_start + (n + 0.25 + 0.5 * half) * core_period);
+            if (rpt_clk !== expected_clk || rpt_valid !== expected_valid ||
+                (expected_valid && rpt_data !== expected[n / 2])) begin
+              mismatches++;
+              if (mismatches <= 6)
+                fail($sformatf("test mode: %0.2f cycles after T0, rpt_clk %b rpt_valid %b rpt_data 0x%04h, expected %b %b 0x%04h",
+                               n + 0.25 + 0.5 * half, rpt_clk, rpt_valid, rpt_data, expected_clk, expected_valid,
+                               expected_valid ? expected[n / 2] : 16'h0000));
+            end
+          end
+        end
+      end
+    join
+
+    // back to functional mode through a pin reset
+    rst_n = 1'b0;
+    wait_cycles(2);
+    test_mode = 1'b0;
+    filler = 1'b1;
+    wait_cycles(2);
+    release_after_fall();
+    filler = 1'b0;
+    wait_until(reset_rise + SPI_AFTER_RESET);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after test mode");
+    reg_expect(ADDR_BLOCKS, 16'h0000, "BLOCKS after test mode");
   endtask
 
   task automatic test_pin_reset();
@@ -1170,13 +1284,20 @@ module hanoi_tb;
     check_block_registers(case_frame, 1, "after rst_n");
     reg_expect(ADDR_DROPPED, 16'h0000, "DROPPED after rst_n");
     reg_expect(ADDR_STATUS, 16'h0000, "STATUS after rst_n");
+
+    // one more block, reported in test mode
+    first = queue_symbols(0, 4);
+    test_mode_block(first, with_header(case_frame, 1));
   endtask
 
   task automatic test_frame_errors();
     int mark_misplaced;
     int mark_missing;
+    int mark_misplaced_burst;
+    int mark_missing_burst;
     int first;
     int first_again;
+    int third;
     real fall;
     real buffering;
     load_case("workload");
@@ -1184,6 +1305,8 @@ module hanoi_tb;
 
     // misplaced frame: a symbol, 3 samples and 7 words, then a block starting at channel 7
     // missing frame: a symbol, 3 samples, a sample whose channel 0 has no frame, then a block
+    // both in the symbol-3 burst of a third block: after it a frame at channel 7 of sample 0, and
+    // no frame on channel 0 of the sample after
     fork
       reg_write_at(ADDR_THRESH, case_thresh, first_frame_edge24());
       begin
@@ -1196,6 +1319,12 @@ module hanoi_tb;
         mark_missing = queue_word(stim_mem[SYMBOL_WORDS + 48][24:0] & 25'h0FFFFFF, 1'b1);
         void'(queue_words(SYMBOL_WORDS + 49, 15, 1'b0));
         first_again = queue_symbols(0, 4);
+        third = queue_symbols(0, 4);
+        void'(queue_words(0, 7, 1'b0));
+        mark_misplaced_burst = queue_words(0, 1, 1'b1);
+        void'(queue_words(1, 15, 1'b0));
+        mark_missing_burst = queue_word(stim_mem[16][24:0] & 25'h0FFFFFF, 1'b1);
+        void'(queue_words(17, 15, 1'b0));
       end
     join
 
@@ -1217,6 +1346,24 @@ module hanoi_tb;
     check_block_registers(case_frame, 2, "after a missing frame");
     reg_expect(ADDR_DROPPED, 16'd16, "DROPPED after a missing frame and a block");
     reg_expect(ADDR_STATUS, FRAME_ERR, "STATUS after a missing frame and a block");
+
+    // frame errors in a symbol-3 burst leave its block to be reported
+    reg_write(ADDR_STATUS, FRAME_ERR);
+    reg_write(ADDR_DROPPED, 16'h0000);
+    reg_expect(ADDR_STATUS, 16'h0000, "STATUS before a burst with frame errors");
+    reg_expect(ADDR_DROPPED, 16'h0000, "DROPPED before a burst with frame errors");
+    wait_mark(mark_misplaced_burst, fall);
+    wait_until(fall + 4.0 * SMP_PERIOD);
+    reg_expect(ADDR_STATUS, FRAME_ERR, "STATUS after a misplaced frame in a burst");
+    reg_write(ADDR_STATUS, FRAME_ERR);
+    if (spi_rise_time[24] + SPI_LATEST >= fall + 16.0 * SMP_PERIOD) fail("FRAME_ERR cleared too late in the burst");
+    wait_mark(mark_missing_burst, fall);
+    wait_until(fall + 17.0 * SMP_PERIOD);
+    reg_expect(ADDR_STATUS, FRAME_ERR, "STATUS after a missing frame in a burst");
+    reg_expect(ADDR_DROPPED, 16'd16, "DROPPED after a missing frame in a burst");
+    expect_block(third, case_frame, 2, "block with frame errors in its last burst", buffering);
+    check_block_registers(case_frame, 3, "after frame errors in a burst");
+    reg_expect(ADDR_DROPPED, 16'd16, "DROPPED after a block with frame errors in its last burst");
   endtask
 
   // run selection and watchdog
@@ -1227,10 +1374,11 @@ module hanoi_tb;
     if (test_name == "tone" || test_name == "noise" || test_name == "threshold") smp_shift = 1;
     case (test_name)
       "workload", "tone", "tones", "ties", "noise", "capture_reset": limit_ns = 6.0e6;
-      "threshold", "pin_reset": limit_ns = 10.0e6;
-      "datapath_reset", "frame_errors": limit_ns = 12.0e6;
+      "threshold": limit_ns = 10.0e6;
+      "pin_reset": limit_ns = 14.0e6;
+      "datapath_reset", "frame_errors": limit_ns = 17.0e6;
       "spi": limit_ns = 0.5e6;
-      "bist": limit_ns = 8.0e6;
+      "bist": limit_ns = 19.0e6;
       default: limit_ns = 1.0e3;
     endcase
     fork
