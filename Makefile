@@ -432,12 +432,13 @@ image: $(BUILD_DIR)/final.odb
 # The command and the project's own checks all run, and the target fails if
 # any of them failed. SIGNOFF OPEN counts as a pass of the command.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift four-state check-layout check-current grid-ir
 
 signoff: gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
