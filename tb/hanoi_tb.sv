@@ -57,7 +57,7 @@ module hanoi_tb;
   typedef logic [FRAME_WORDS-1:0][15:0] frame_t;
 
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic spi_sck = 1'b0;
   logic spi_csn = 1'b1;
   logic spi_mosi = 1'b0;
@@ -285,9 +285,16 @@ module hanoi_tb;
     reset_rise = $realtime;
   endtask
 
+  // rst_n starts high and falls once the reset synchronizers and the SPI frame clear have let go,
+  // with spi_csn low, so that every reset net falls. Verilator applies an asynchronous reset only
+  // on its falling edge, and spi_sck and the gated clocks do not run in reset.
   task automatic power_on();
-    rst_n = 1'b0;
     filler = 1'b1;
+    wait_until(phase_time(6.0 * core_period, SPI_PHASE));
+    spi_csn = 1'b0;
+    wait_cycles(1);
+    rst_n = 1'b0;
+    spi_csn = 1'b1;
     wait_cycles(3);
     reset_acted = 1'b1;
     while (words_sent < 3) @(words_sent);
