@@ -462,7 +462,9 @@ Outcomes of concurrent requests
      - The burst in flight is dropped, the symbol index and the block count are cleared, and any
        block not yet fully reported is cancelled. A frame in flight is aborted within one cycle with
        ``rpt_clk``, ``rpt_valid`` and ``rpt_data`` low, and it updates neither ``BLOCKS`` nor
-       ``DETECT``.
+       ``DETECT``. No decision is made until the symbol-3 burst of a new block, so ``PROC_CYCLES``
+       and ``STATUS.SAT`` keep their values. This also holds when ``DP_RST`` is set and released
+       before the first block after power-up.
    * - ``DP_RST`` asserted in the symbol-3 burst
      - No frame is sent for the block. The decisions already made for some of its channels are
        discarded, and the bins of the channel in the detector do not resume. ``BLOCKS`` reads 0 and

@@ -1110,11 +1110,17 @@ module hanoi_tb;
     load_case("workload");
     power_on();
 
-    // symbol 3 of the case runs as symbol 0 and DP_RST hits the middle of its burst; DP_RST stays
+    // DP_RST is pulsed before the first symbol completes. The detector's data registers still hold
+    // their power-up values then, and no decision may come of them, so STATUS stays 0 in the burst.
+    // Symbol 3 of the case runs as symbol 0 and DP_RST hits the middle of its burst; DP_RST stays
     // set while the next symbol completes and is released just before the one after completes,
     // which then is symbol 0 of the block
     fork
-      reg_write_at(ADDR_THRESH, case_thresh, first_frame_edge24());
+      begin
+        reg_write_at(ADDR_THRESH, case_thresh, first_frame_edge24());
+        reg_write(ADDR_CTRL, DP_RST);
+        reg_write(ADDR_CTRL, 16'h0000);
+      end
       begin
         open_stream(reset_rise + SMP_AFTER_RESET);
         mark = queue_symbols(3, 1);
@@ -1128,6 +1134,7 @@ module hanoi_tb;
     buffering = buffering_edge(fall);
     reg_write_at(ADDR_CTRL, DP_RST, buffering + 600.0 * core_period);
     reg_expect(ADDR_CTRL, DP_RST, "CTRL with DP_RST");
+    reg_expect(ADDR_STATUS, 16'h0000, "STATUS in the first burst after DP_RST pulsed from power-up");
     buffering = buffering_edge(fall + 2.0 * SYMBOL_WORDS * SMP_PERIOD);
     reg_write_at(ADDR_CTRL, 16'h0000, buffering - 100.0);
     expect_no_report("DP_RST held");
