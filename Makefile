@@ -341,7 +341,7 @@ check-floorplan: $(REPORTS)/place.txt
 
 # netlist simulations
 NETLIST_ODB ?= $(BUILD_DIR)/final.odb
-NETLIST ?= $(BUILD_DIR)/final.v
+NETLIST ?= $(NETSIM_DIR)/final.v
 NETSIM_DIR ?= build/netsim
 NETSIM_TIMEOUT ?= 600
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py --bench tests/scan_shift_tb.sv --timeout $(NETSIM_TIMEOUT)
