@@ -153,6 +153,24 @@ that decided something is in the file named in the first column.
      - 0 router markers
      - 1,279,593
      - shared routing code; databases byte-identical to r14's, GDS differs only in time stamps
+   * - r16 (``r16_clean_signoff.rst``)
+     - GDS, one ``make signoff`` from a clean checkout of 5fb54d1: whole sign-off run and own checks
+     - +0.438
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers; deck: clean
+     - 1,279,593
+     - SIGNOFF OPEN, only the tool's top-layer row open; every own check passes; databases byte-identical to r14's
+   * - r17 (``r17_release.rst``)
+     - release run (``--release``) on r16's databases at c661e13, own checks with the idle window, hand-off
+     - +0.438
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers; deck: clean
+     - 1,279,593
+     - SIGNOFF FAIL on the top-layer row alone, which the release bars do not allow; mutants 30 of 30 and 19 of 20
 
 ``runs/signoff.csv`` holds the main figures of the latest sign-off run, written by
 ``signoff run --record``; later runs are compared with it.

@@ -27,8 +27,8 @@ The figures come from run r16, one `make signoff` from a clean checkout of commi
 `build/` empty and `FLOW_THREADS=8`: RTL to GDS and views, one whole run of the sign-off command,
 drc included, and every own check. Its last line reads SIGNOFF OPEN with only the routing check's
 top-layer row open. The bench, coverage, mutant and gatesim figures marked r17 come from the
-release run, `signoff run --release` on r16's databases with the bench of the release commit
-(section Release 1.0). The runs are recorded in `runs/`.
+release run, `signoff run --release` on r16's databases with the bench that has the tests added
+since r16 (section Release 1.0). The runs are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
@@ -46,12 +46,12 @@ release run, `signoff run --release` on r16's databases with the bench of the re
 | Port registers near the mean clock arrival | 1.2 ns in shift | 1.031 ns (slow), `u_core.u_spi.miso_shift[10]_reg` (r16) | `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner; worst fanout 6 of 8 (r16) | `electrical` |
 | Static IR drop at the sign-off peak, symbol-3 burst | within 1.6% | VDD 0.902% (10.82 mV), VSS 0.897% (10.77 mV), at 134.4 mW (129.0 mW on the core grid), estimates on the typical-only SRAM power (r16) | `ir`, `power` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | VDD 1.366% (16.39 mV) and VSS 1.066% in the symbol-2 burst at 143.8 mW; worst current density 18.4%; estimates on the SRAM Liberty (r16) | `make grid-ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | VDD 1.366% (16.39 mV) and VSS 1.066% (12.79 mV) in the symbol-2 burst at 143.8 mW, worst current density 18.4% (r16); idle between bursts 14.8 mW, VDD 0.287% (r17); estimates on the SRAM Liberty | `make grid-ir` |
 | Current density at the sign-off peak | 56% of the LEF limits | 50.7%, a Metal1 VDD strap at (2915, 1391) um (r16) | `make check-current` |
 | Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r16) | `make scan-shift` |
 | Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r16) | `make four-state` |
 | LVS | clean | 319,729 instances, 79,777 nets and 52 ports compared, 0 port faults (r16) | `lvs` |
-| DRC | clean | 0 violations of the main, extra and density decks; Metal2 37.07% of the die (r16) | `drc` |
+| DRC | clean | 0 violations of the 863 rules of the main, extra and density decks (r16) | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. Open items stand in `signoff/pending`, each with its figure. The
@@ -64,20 +64,23 @@ and wire delays, are in the record of run r16 (`make paths`).
 
 ## Release 1.0
 
-Release 1.0 is the commit on which the release run r17 was made, named with the run's outcome in
-the run table (`runs/runs.rst`). It holds the frozen RTL and the flow of r16, whose databases
-and GDS it rebuilds byte for byte but for the GDS time stamps, the hand-off set (`make handoff`),
-the integration notes (`doc/integration.rst`) and the bench with the tests added since r16.
+Release 1.0 carries the tag `release-1.0`. Its RTL, bench, constraints, flow and sign-off
+configuration are those of commit fdb6258, at which run r18 built the hand-off set from a fresh
+clone with the commands below. The release run r17, `signoff run signoff/hanoi.toml --release` on
+r16's databases, was made at commit c661e13, which differs from fdb6258 only in the Makefile's
+path of the own checks' netlist, a run record and the reason text of the pending row. It ended
+SIGNOFF FAIL, because the release bars allow no open item and the routing check's top-layer row
+stays open: 29 checks passed and that row alone failed. Later commits add only run records and
+document text.
 
 Closed: the specification and interface, the reference model, the RTL with its bench, coverage
-and mutants, the constraints of the four modes (func, shift, bist and the capture cycles of scan
-test), the flow from RTL to a sealed, filled GDS, the hand-off views, and every sign-off check but
-one.
+and mutants (30 of 30 and 19 of 20 in r17), the constraints of the three sign-off modes and of
+the capture cycles of scan test, the flow from RTL to a sealed, filled GDS, the hand-off set and
+the integration notes, and every sign-off check but one.
 
 Open: the routing check's top-layer row, a fault of the command for which `make check-layout`
-stands in. The release bars allow no open item, so the release run cannot pass while that row
-stands. Every power, IR and current-density figure rests on the
-SRAMs' typical-only Liberty power and is an estimate. The known weaknesses follow.
+stands in. Every power, IR and current-density figure rests on the SRAMs' typical-only Liberty
+power and is an estimate. The known weaknesses follow.
 
 ## Known weaknesses
 
