@@ -7,6 +7,21 @@ import shutil
 import sys
 
 
+REPORTS_NOTE = """IR drop and current density of the final database
+
+ir_peak.txt     worst static drop of each supply net in the sign-off command's peak window
+em_peak.txt     current density of every strap, via and pad connection in that window (make check-current)
+ir_WINDOW.txt   grid analysis of make grid-ir: power, worst drop of each net with its place, pad drops
+em_WINDOW.txt   current density in that window, each layer's worst against 56% of the LEF limit
+power_WINDOW.txt  power by group in that window
+
+The windows are the symbol-2 burst (sym2), an idle window between bursts (idle) and the three
+BIST phases (bist_phase1 to bist_phase3). The supplies are ideal at the core supply pads, and the
+pad cells' own current is left out. Macro power rests on the SRAMs' typical-only Liberty, so every
+power, drop and current-density figure here is an estimate.
+"""
+
+
 class HandoffError(Exception):
     pass
 
@@ -99,6 +114,8 @@ def main():
         shutil.copyfile(source, os.path.join(args.out, name))
     with open(os.path.join(args.out, "reports", "ir_peak.txt"), "w") as report:
         report.write(peak_drop(args.signoff))
+    with open(os.path.join(args.out, "reports", "README.txt"), "w") as note:
+        note.write(REPORTS_NOTE)
 
     manifest = []
     for root, _, names in os.walk(args.out):
