@@ -14,8 +14,9 @@ Release run
 
 The release bars allow no open item, so the routing check's top-layer row, open in
 ``signoff/pending`` as a fault of the command, fails here. Every other check passes. The run
-took 23 minutes (the drc check 1,419 s, against 4,536 s in r16, where it ran beside the other
-checks at 8 cores). As printed, notes left out::
+took 23 minutes. Its drc check ran the main and density decks only, with the note ``the kit's
+extra rules were not run: this is a release of over 10,000 cells`` (1,419 s, against 4,536 s in
+r16, which ran the extra rules too and passed them). As printed, other notes left out::
 
     signoff 1.6d: hanoi (block, ihp-sg13g2); logs in /var/cache/hanoi-r16/signoff/release
     PASS  lock         2 of 2 items passed, 0 s
