@@ -171,6 +171,15 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: clean
      - 1,279,593
      - SIGNOFF FAIL on the top-layer row alone, which the release bars do not allow; mutants 30 of 30 and 19 of 20
+   * - r18 (``r18_fresh_clone.rst``)
+     - ``make signoff`` and ``make handoff`` in a fresh clone of fdb6258, stages kept from r16's build
+     - +0.438
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers; deck: clean
+     - 1,279,593
+     - SIGNOFF OPEN, only the top-layer row open; own checks pass; hand-off set of 41 files
 
 ``runs/signoff.csv`` holds the main figures of the latest sign-off run, written by
 ``signoff run --record``; later runs are compared with it.

@@ -65,13 +65,20 @@ and wire delays, are in the record of run r16 (`make paths`).
 ## Release 1.0
 
 Release 1.0 carries the tag `release-1.0`. Its RTL, bench, constraints, flow and sign-off
-configuration are those of commit fdb6258, at which run r18 built the hand-off set from a fresh
-clone with the commands below. The release run r17, `signoff run signoff/hanoi.toml --release` on
-r16's databases, was made at commit c661e13, which differs from fdb6258 only in the Makefile's
-path of the own checks' netlist, a run record and the reason text of the pending row. It ended
-SIGNOFF FAIL, because the release bars allow no open item and the routing check's top-layer row
-stays open: 29 checks passed and that row alone failed. Later commits add only run records and
-document text.
+configuration are those of commit fdb6258. Run r18 ran the commands above in a fresh clone of
+that commit (`make signoff`, then `make handoff`): the flow stages were kept from a copy of r16's
+build by the content of their inputs, the views were written again, and one whole sign-off run
+ended SIGNOFF OPEN with only the top-layer row open, every own check passing. `make handoff`,
+repeated at commit 944b36e, whose only change to it is a note file among the reports, gave the
+hand-off set of the release.
+
+The release run r17, `signoff run signoff/hanoi.toml --release` on r16's databases, was made at
+commit c661e13, which differs from fdb6258 only in the Makefile's path of the own checks' netlist,
+a run record and the reason text of the pending row. It ended SIGNOFF FAIL, because the release
+bars allow no open item and the routing check's top-layer row stays open: 29 checks passed and
+that row alone failed. Its drc check left out the kit's extra rules, as the command does at a
+release of over 10,000 cells; r16 and r18 ran them and passed. Later commits add only run records,
+the hand-off note and document text.
 
 Closed: the specification and interface, the reference model, the RTL with its bench, coverage
 and mutants (30 of 30 and 19 of 20 in r17), the constraints of the three sign-off modes and of
