@@ -72,9 +72,12 @@ VSS 12.79 mV (1.066%) in the symbol-2 burst at 143.81 mW, all of them estimates 
 typical-only Liberty power.
 
 ``make signoff`` does not pass ``--record``, so the run's ``record`` check compared its figures
-with ``runs/signoff.csv`` of r14 and found all 23 within 2%. The sign-off command was then run once
-more with ``--record`` on the same databases in the same checkout, in a run of its own, to write
-``runs/signoff.csv`` (see the run table).
+with ``runs/signoff.csv`` of r14 and found all 23 within 2%. A whole ``--record`` run beside r18
+was killed for want of memory (record of r18). The command was then run with ``--record`` on the
+same databases in the same checkout, every check but drc (which gives no recorded figure), and
+ended ``N/A record 21 figures were written to runs/signoff.csv, not compared`` and ``SIGNOFF
+PARTIAL ... 27 passed; open: routing; ... not run: drc``. The file it wrote is byte-identical to the
+one of r14, so ``runs/signoff.csv`` in the repository is r16's record.
 
 Before and after
 ----------------

@@ -69,4 +69,4 @@ was killed by the kernel's out-of-memory killer (``Out of memory: Killed process
 (python3)``, exit 137) when the drc decks of both runs ran at once, and the decks it had started
 ran on without it until they were stopped by hand. Two whole sign-off runs with drc do not fit in
 the machine's 47 GB together. The record was then written by a run of every check but drc on r16's
-databases (see the run table), since drc gives no recorded figure.
+databases (record of r16), since drc gives no recorded figure.

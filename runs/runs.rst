@@ -181,5 +181,5 @@ that decided something is in the file named in the first column.
      - 1,279,593
      - SIGNOFF OPEN, only the top-layer row open; own checks pass; hand-off set of 41 files
 
-``runs/signoff.csv`` holds the main figures of the latest sign-off run, written by
-``signoff run --record``; later runs are compared with it.
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` on r16's databases
+at 5fb54d1 (every check but drc, which gives no recorded figure); later runs are compared with it.
