@@ -1,6 +1,6 @@
-==================================================
+====================================================
 r02: first placement on the six-hypothesis floorplan
-==================================================
+====================================================
 
 The full RTL at six hypotheses was taken through synthesis, floorplan, scan flop swap, power grid,
 global placement, chain stitching, repair and legalization with ``make place`` at 8 threads. The

@@ -1,6 +1,6 @@
-==============================================
+================================================
 r05: clock tree and routing of the 2,560 um core
-==============================================
+================================================
 
 The placed database of r04 was taken through the clock tree, the repair after it, global routing
 and detailed routing with ``make route`` at 8 threads, and then through the repair on the routed

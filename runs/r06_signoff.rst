@@ -1,6 +1,6 @@
-===============================================
+================================================
 r06: first whole sign-off run on the routed chip
-===============================================
+================================================
 
 The routed database of r05 was written out as ``final.odb`` with ``make final``, streamed to a
 GDS with seal ring and fill by ``make gds``, and judged by the whole sign-off command at 10 threads:

@@ -1,6 +1,6 @@
-=============================================
+======================================================
 r07: scan stitching, port budgets and test-mode repair
-=============================================
+======================================================
 
 The misses of r06 were traced to the flow, and each was fixed before the chip was built again from
 RTL with ``make route`` at 8 threads in a fresh build folder:

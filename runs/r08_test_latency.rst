@@ -1,6 +1,6 @@
-=================================================
+=====================================================
 r08: test-mode clock latency, output register, repair
-=================================================
+=====================================================
 
 The misses of the r07 sign-off run were traced, and the fixes below went into the flow before the
 chip was built again from the stitching stage with ``make route`` at 8 threads:
