@@ -103,7 +103,7 @@ $(BUILD_DIR)/3_2_place_scan.odb: $(STAMPS)/stitch.hash
 
 # electrical repair
 $(STAMPS)/resize.hash: FORCE | $(BUILD_DIR)/3_2_place_scan.odb
-	$(call input_hash,$(BUILD_DIR)/3_2_place_scan.odb $(SDC_FILES) flow/resize.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/3_2_place_scan.odb $(SDC_FILES) flow/resize.tcl flow/tie_share.tcl $(COMMON))
 
 $(BUILD_DIR)/3_3_place_resized.odb: $(STAMPS)/resize.hash
 	$(call run_stage,3_3_place_resized,$(OPENROAD) flow/resize.tcl)

@@ -6,7 +6,7 @@ load_stage $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set report_dir $build_dir/reports
 
 # repair settings

@@ -4,7 +4,7 @@ load_stage $build_dir/4_3_shift_hold.odb
 set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports

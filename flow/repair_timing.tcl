@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 load_stage $build_dir/3_4_place_dp.odb
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -2,7 +2,8 @@ source [file dirname [info script]]/common.tcl
 load_stage $build_dir/3_2_place_scan.odb
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
+source [file dirname [info script]]/tie_share.tcl
 
 # electrical repair
 # The scan enable and the long pad nets are left unbuffered until here, and

@@ -28,6 +28,11 @@ set dont_use_cells {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_sdf* sg13g2_antennanp
 }
+# Layout stages may size a scan flop within its family. They never use the
+# smallest buffer: the worst path of run r16 ran through a chain of four that
+# repair had built behind a scan flop driving 274 fF.
+set layout_dont_use_cells [concat [lsearch -all -inline -not $dont_use_cells sg13g2_sdf*] \
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_buf_1]
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 load_stage $build_dir/4_2_cts_repaired.odb
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set report_dir $build_dir/reports
 
 # shift constraints
