@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 load_stage $build_dir/3_5_place_repaired.odb
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
@@ -10,9 +10,13 @@ file mkdir $report_dir
 
 # tree settings
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks.
+# at most 8 sinks. Left to choose, the tree builder put a sg13g2_buf_16 at
+# every leaf (1,141 in run r16) for clusters of 8 sinks within 100 um, and
+# dummy loads of the same size beside them. Leaves start at sg13g2_buf_4 and
+# are sized up below where a pin's slew or its branch's skew needs it.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_leaf_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
@@ -22,6 +26,8 @@ set clock_split_buffer sg13g2_buf_8
 # balancing settings
 # Latencies are set at the slow corner. Every macro clock pin is fed this much
 # ahead of the mean register arrival of its own clock branch.
+# Sign-off limits the slew at register clock pins to 0.15 ns at the typical
+# corner. The flow holds it at the slow corner, where every slew is longer.
 set sram_clock_offset 1.5
 set clock_slew_limit 0.15
 set balance_tolerance 0.1
@@ -42,6 +48,8 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
+  -sink_clustering_buffer $cts_leaf_buffer \
+  -dont_use_dummy_load \
   -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -551,9 +559,48 @@ foreach {functional_clock mux_name} $test_muxes {
 puts "test-mode delay cells ahead of the sample and SPI clock muxes: $test_delay_count"
 
 # clock pin slew
-# A few registers hang on a branching net of the tree, far from its buffer.
-# Each clock pin whose slew at the slow corner is over the limit gets its own
-# buffer beside it.
+# A register far from its leaf buffer can see a slow clock edge. The leaf
+# buffer is sized up first, because a buffer beside the pin would make that
+# register the latest of its branch. A pin still over the limit behind the
+# largest buffer gets a buffer of its own.
+set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc resize_tree_buffer {inst step} {
+  global tree_sizes
+  set current [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+  set index [expr {$current + $step}]
+  if {$current < 0 || $index < 0 || $index >= [llength $tree_sizes]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $tree_sizes $index]]
+  return 1
+}
+proc upsize_tree_buffer {inst} {
+  resize_tree_buffer $inst 1
+}
+
+set upsized 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  sta::worst_slack_cmd max
+  set drivers {}
+  foreach name [dict keys $register_pins] {
+    if {[get_property [sta::find_pin $name] slew_max] > $clock_slew_limit} {
+      set driver [net_driver [[$block findITerm $name] getNet]]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  set count 0
+  dict for {name inst} $drivers {
+    incr count [upsize_tree_buffer $inst]
+  }
+  incr upsized $count
+  if {$count == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 sta::worst_slack_cmd max
 set slew_count 0
 foreach name [dict keys $register_pins] {
@@ -566,8 +613,146 @@ foreach name [dict keys $register_pins] {
       -buffer_name clock_pin_buffer_[incr slew_count]
   }
 }
-puts "buffered $slew_count clock pins for slew"
+puts "sized up $upsized leaf buffers and buffered $slew_count clock pins for slew"
 estimate_parasitics -placement
+
+# leaf skew
+# Nine in ten registers of a branch lie within 0.3 ns, but a few leaves sit
+# far ahead of or behind them (0.8 ns from first to last register on the
+# core_clk branch in run r16). Every leaf buffer that drives only sinks is
+# brought into a window around the branch median. A late leaf gets a larger
+# buffer, an early one a delay cell in front of its buffer or, for less than
+# a delay cell's worth, a smaller buffer, which goes back if a clock pin's
+# slew then exceeds the limit.
+set leaf_window 0.1
+set leaf_passes 5
+proc median {values} {
+  set values [lsort -real $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+
+proc slow_leaf {inst} {
+  global clock_slew_limit
+  foreach iterm [net_loads [output_net $inst]] {
+    if {[get_property [sta::find_pin [$iterm getName]] slew_max] > $clock_slew_limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_delay_count 0
+set leaf_upsized 0
+set leaf_downsized 0
+set downsized {}
+set kept_size {}
+for {set pass 0} {$pass <= $leaf_passes} {incr pass} {
+  sta::worst_slack_cmd max
+  set reverted 0
+  foreach inst $downsized {
+    if {[slow_leaf $inst]} {
+      upsize_tree_buffer $inst
+      dict set kept_size [$inst getName] 1
+      incr leaf_downsized -1
+      incr reverted
+    }
+  }
+  set downsized {}
+  if {$reverted > 0} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  if {$pass == $leaf_passes} {
+    break
+  }
+
+  set changes 0
+  set late_leaves {}
+  set early_leaves {}
+  dict for {branch iterms} $register_branches {
+    set latencies {}
+    set leaves {}
+    set leaf_sinks {}
+    foreach iterm $iterms {
+      set latency [clock_latency $iterm slow]
+      lappend latencies $latency
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL"} {
+        dict lappend leaves [[$driver getInst] getName] $latency
+        dict lappend leaf_sinks [[$driver getInst] getName] $iterm
+      }
+    }
+    set middle [median $latencies]
+    set low [expr {$middle - $leaf_window}]
+    set high [expr {$middle + $leaf_window}]
+    dict for {name values} $leaves {
+      set inst [$block findInst $name]
+      set first [tcl::mathfunc::min {*}$values]
+      set last [tcl::mathfunc::max {*}$values]
+      set pure [expr {[string match clkbuf_* $name] &&
+        [lsearch -exact [lmap load [net_loads [output_net $inst]] {is_buffer [$load getInst]}] 1] < 0}]
+      if {$last > $high} {
+        if {$pure} {
+          lappend late_leaves $inst
+        }
+        continue
+      }
+      if {$first >= $low} {
+        continue
+      }
+      set cell ""
+      foreach {step step_cell} $delay_steps {
+        if {$step <= $low - $first + $leaf_window && $last + $step <= $high} {
+          set cell $step_cell
+          break
+        }
+      }
+      # A buffer that also feeds the tree below it delays only its own sinks,
+      # behind a tree buffer, since a delay cell there left a clock pin at
+      # 0.25 ns of slew. Each such buffer adds about one step.
+      if {$cell ne "" && $pure} {
+        set input [$inst findITerm A]
+        insert_buffer -net [[$input getNet] getName] \
+          -load_pins [list [$input getName]] \
+          -buffer_cell $cell \
+          -location [load_location $input] \
+          -buffer_name clock_leaf_delay_[incr leaf_delay_count]
+        incr changes
+      } elseif {$cell ne ""} {
+        set sinks [dict get $leaf_sinks $name]
+        insert_buffer -net [[[lindex $sinks 0] getNet] getName] \
+          -load_pins [lmap sink $sinks {$sink getName}] \
+          -buffer_cell $cts_leaf_buffer \
+          -location [load_location [lindex $sinks 0]] \
+          -buffer_name clock_leaf_delay_[incr leaf_delay_count]
+        incr changes
+      } elseif {$pure && ![dict exists $kept_size $name]} {
+        lappend early_leaves $inst
+      }
+    }
+  }
+
+  # Buffers are resized after the insertions, which need consistent parasitics.
+  foreach inst $late_leaves {
+    if {[upsize_tree_buffer $inst]} {
+      incr leaf_upsized
+      incr changes
+    }
+  }
+  foreach inst $early_leaves {
+    if {[resize_tree_buffer $inst -1]} {
+      lappend downsized $inst
+      incr leaf_downsized
+      incr changes
+    }
+  }
+  puts "leaf skew pass $pass: $changes changes"
+  if {$changes == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "leaf skew: $leaf_upsized leaf buffers sized up, $leaf_downsized sized down, $leaf_delay_count delay cells"
 
 # legalization
 detailed_placement
@@ -579,7 +764,7 @@ global_connect
 # clock report
 sta::worst_slack_cmd max
 set handle [open $report_dir/cts.txt w]
-puts $handle [format "target register latency ns %.3f\ndelay cells %d\ntest-mode delay cells %d\n" $target $delay_count $test_delay_count]
+puts $handle [format "target register latency ns %.3f\ndelay cells %d\ntest-mode delay cells %d\nleaf delay cells %d\nleaf buffers sized up %d\nleaf buffers sized down %d\n" $target $delay_count $test_delay_count $leaf_delay_count [expr {$upsized + $leaf_upsized}] $leaf_downsized]
 puts $handle [format "%-44s %5s %8s %8s %8s %8s %8s %8s" branch sinks slow_min slow_mean slow_max fast_min fast_mean fast_max]
 dict for {branch iterms} $register_branches {
   set line [format "%-44s %5d" $branch [llength $iterms]]

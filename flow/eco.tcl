@@ -7,7 +7,7 @@ load_stage $build_dir/5_2_route.odb
 set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
@@ -120,15 +120,18 @@ proc iterm_location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 # Run r13, the first of this stage, left u_core.u_slice2.total_sat_reg/Q at
-# 323.2 fF against 300: repair_design may not resize the scan flops (they are
-# dont_use), and it did not buffer the long wire next to the driver, which
+# 323.2 fF against 300: repair_design could not resize the scan flops (they
+# were dont_use then), and it did not buffer the long wire next to the driver, which
 # carries the load. Each net over a limit on the extracted wires therefore
-# gets a buffer beside its driver that takes all its loads.
+# gets a buffer beside its driver that takes all its loads. Brackets are
+# escaped in instance names only, since a macro's bus pin keeps its index.
 set driver_buffer sg13g2_buf_4
 set violating_nets {}
 foreach entry $violators {
   set name [lindex $entry 2]
-  set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+  set slash [string last / $name]
+  set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [sta::sta_to_db_pin [get_pins $instance/[string range $name [expr {$slash + 1}] end]]]
   dict set violating_nets [[$iterm getNet] getName] [$iterm getNet]
 }
 set buffered {}
