@@ -281,6 +281,16 @@ grid-ir: $(PHYS_DIR)/activity/windows.txt
 	done; \
 	[ $$failed -eq 0 ]
 
+# SRAM power from the accesses counted in each window, against the flow's
+# figures, and the table that grid_ir.tcl adds
+.PHONY: sram-power
+
+sram-power: $(PHYS_DIR)/activity/windows.txt
+	$(call phys_step,sram_power,$(PYTHON) scripts/sram_power.py --odb $(IR_ODB) \
+	  --activity $(PHYS_DIR)/activity --signoff $(SIGNOFF_OUT) --windows $(IR_WINDOWS) \
+	  --out $(PHYS_DIR)/sram_power --table scripts/sram_power.tsv --threads $(PHYS_THREADS))
+	@cat $(PHYS_DIR)/sram_power/sram_power.txt
+
 # selftests on bad inputs
 $(PHYS_DIR)/cases/%.odb: tests/cases/layout/%.tcl
 	@mkdir -p $(PHYS_DIR)/cases

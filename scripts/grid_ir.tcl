@@ -117,6 +117,57 @@ if {[catch {
   puts [format "power %.2f mW, of which macros %.2f mW (an estimate from the SRAM Liberty) and pads %.2f mW (left out of the grid)" \
     [expr {1000 * $total}] [expr {1000 * $macro}] [expr {1000 * $pad}]]
 
+  # The when conditions of the macros' clock pins are weighed with enables
+  # taken as independent, which gives less than the counted accesses. Each
+  # macro is raised to the power of its counted accesses in this window, from
+  # the table of make sram-power. The counts follow the bench, not the layout.
+  set window [file rootname [file tail $::env(IR_ACTIVITY)]]
+  set table_path [file dirname [info script]]/sram_power.tsv
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getName]
+    }
+  }
+  set added 0.0
+  set corrected {}
+  set handle [open $table_path]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#" || [string match "window\t*" $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 3]]
+        || ![string is double -strict [lindex $fields 4]] || [lindex $fields 4] < 0
+        || ![string is double -strict [lindex $fields 5]] || [lindex $fields 5] < 0} {
+      close $handle
+      error "cannot read line of $table_path: $line"
+    }
+    lassign $fields row_window name master flow_mw expected_mw added_mw
+    if {$row_window ne $window} {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    if {$name ni $macros || $cell eq "" || $name in $corrected} {
+      close $handle
+      error "$table_path names $name twice or as no macro of the database"
+    }
+    set own_mw [expr {1000.0 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+    set added_mw [expr {max(0.0, $expected_mw - $own_mw)}]
+    set_pdnsim_inst_power -inst $name -power [expr {($own_mw + $added_mw) / 1000.0}]
+    puts [format "macro %s %.3f mW, %.3f mW with counted accesses" $name $own_mw [expr {$own_mw + $added_mw}]]
+    set added [expr {$added + $added_mw}]
+    lappend corrected $name
+  }
+  close $handle
+  foreach name $macros {
+    if {$name ni $corrected} {
+      error "$table_path has no row of $name in window $window"
+    }
+  }
+  puts [format "power with counted SRAM accesses %.2f mW, of which macros %.2f mW (%.2f mW added from %s)" \
+    [expr {1000 * $total + $added}] [expr {1000 * $macro + $added}] $added [file tail $table_path]]
+
   # The pad cells' own current is drawn from their own supplies, so it is
   # taken off the core grid.
   foreach inst [$block getInsts] {

@@ -33,6 +33,15 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# SRAM accesses counted in the peak window by make sram-power, over the
+# Liberty's power under independent enables. Every instance of a master gets
+# the largest difference among them, so instances that are not read in the
+# window are overstated.
+[power]
+macro_mw.RM_IHPSG13_1P_1024x32_c2_bm_bist = 1.180
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 2.007
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.343
+
 # modes
 [[mode]]
 name = "func"
