@@ -31,7 +31,7 @@ PLACED := $(BUILD_DIR)/3_5_place_repaired.odb
   ci-function ci-place ci-early ci-floorplan cts global-route route eco final gds views \
   netlist scan-shift four-state scan-shift-selftest four-state-selftest \
   check-layout check-current grid-ir activity check-layout-selftest check-current-selftest \
-  grid-ir-selftest signoff image paths density handoff clean FORCE
+  grid-ir-selftest signoff image paths density cells handoff clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -426,6 +426,15 @@ density:
 	env DENSITY_ODB=$(DENSITY_ODB) $(OPENROAD) scripts/cell_density.tcl > $(REPORTS)/density.txt 2>&1 \
 	  || { tail -5 $(REPORTS)/density.txt; exit 1; }
 	@grep -v "^map\|^OpenROAD\|^Features\|^This program\|^license" $(REPORTS)/density.txt | head -30
+
+# cell count and area by class, clock tree cells traced from the clock pads
+CELLS_ODB ?= $(BUILD_DIR)/final.odb
+
+cells:
+	@mkdir -p $(REPORTS)
+	env CELLS_ODB=$(CELLS_ODB) FLOW_THREADS=1 $(OPENROAD) -threads 1 scripts/cell_classes.tcl > $(REPORTS)/cells.txt 2>&1 \
+	  || { tail -5 $(REPORTS)/cells.txt; exit 1; }
+	@grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license" $(REPORTS)/cells.txt
 
 # hand-off set, from the final database and the reports of make signoff
 HANDOFF := $(BUILD_DIR)/handoff

@@ -15,7 +15,7 @@ def instance(pin):
     return pin.rsplit("/", 1)[0] if "/" in pin else pin
 
 
-def worst_paths(path, count=2):
+def worst_paths(path, count=5):
     with open(path) as log:
         lines = log.read().splitlines()
     found = {"max": [], "min": []}

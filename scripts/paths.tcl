@@ -16,10 +16,10 @@ set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# two worst paths of each side, input pins shown so that wire and cell delay
+# five worst paths of each side, input pins shown so that wire and cell delay
 # can be told apart
 foreach side {max min} {
   puts "worst slack $side [format %.4f [expr {[sta::worst_slack_cmd $side] * 1e9}]]"
-  report_checks -path_delay $side -sort_by_slack -group_path_count 2 -endpoint_path_count 1 \
+  report_checks -path_delay $side -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {input_pin slew cap} -digits 4
 }
