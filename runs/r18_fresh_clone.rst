@@ -66,7 +66,7 @@ What failed on the way
 
 A ``signoff run --record`` of r16's databases, started beside r18 to write ``runs/signoff.csv``,
 was killed by the kernel's out-of-memory killer (``Out of memory: Killed process 28406
-(python3)``, exit 137) when the drc decks of both runs ran at once, and the decks it had started
-ran on without it until they were stopped by hand. Two whole sign-off runs with drc do not fit in
+(python3)``, exit 137) when the drc decks of both runs ran at once. The KLayout processes of the
+decks it had started ran on without it until a kill signal ended them. Two whole sign-off runs with drc do not fit in
 the machine's 47 GB together. The record was then written by a run of every check but drc on r16's
 databases (record of r16), since drc gives no recorded figure.
