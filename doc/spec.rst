@@ -857,7 +857,19 @@ and no further add-on. The typical Liberty gives 91.8 pJ per read and 110.9 pJ p
 1024x64 macro, and 107.7 pJ per cycle for the symbol buffer read and the delay line write and read.
 At 100 MHz this comes to about 72 mW of macro power in symbols 1 and 2 against 38 mW in symbol 3.
 Both figures are estimates that rest on the typical corner only. The grid is therefore designed for
-the heaviest burst. Sign-off keeps the requirements' window, and the project's own IR and
+the heaviest burst.
+
+The Liberty's clock-pin power is split by ``when`` conditions on ``MEN``, ``WEN`` and ``REN``, and
+a power tool that weighs each condition with the enables taken as independent gives less than the
+accesses made. In run r16 the sign-off check gave 20.18 mW of macro power in the symbol-3 burst and
+the own check 50.87 mW in the symbol-2 burst. ``make sram-power`` counts the reads and writes at
+every macro clock edge of the bench and multiplies them by the Liberty energy of one access (the
+clock-pin tables are scalar), which gives 35.0 mW in the symbol-3 burst and 65.3 mW in the
+symbol-2 burst. These counted figures are taken for the grid. Sign-off adds the largest difference
+of each master to every instance of it (``[power]`` ``macro_mw``, 1.180 mW for a 1024x32 macro,
+2.007 mW for a 1024x64 macro and 0.343 mW for the delay line, 17.1 mW in all), and the own grid
+check raises each macro to its counted power in each window. The counted figures are estimates on
+the typical Liberty as well. Sign-off keeps the requirements' window, and the project's own IR and
 current-density run also covers the symbol-2 burst (``sym2_start_ns`` to ``sym2_end_ns``) and the
 BIST phases at the same limits.
 

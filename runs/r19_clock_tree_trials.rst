@@ -1,6 +1,6 @@
-==========================================
+=========================================
 r19: clock tree trials on r16's placement
-==========================================
+=========================================
 
 The clock network took 39.6 mW of r16's 134.4 mW in the sign-off window. The tree builder had
 put an ``sg13g2_buf_16`` at every one of its 1,141 leaves, each driving a cluster of at most 8

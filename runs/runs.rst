@@ -181,5 +181,24 @@ that decided something is in the file named in the first column.
      - 1,279,593
      - SIGNOFF OPEN, only the top-layer row open; own checks pass; hand-off set of 41 files
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` on r16's databases
-at 5fb54d1 (every check but drc, which gives no recorded figure); later runs are compared with it.
+   * - r19 (``r19_clock_tree_trials.rst``)
+     - clock tree stage on r16's placement, four variants at 4 threads
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - ``sg13g2_buf_4`` leaves without dummy loads cut the tree's cells from 34.1 to 20.4 mW at the slow corner; leaf pass added
+   * - r20 (``r20_release_1_1.rst``)
+     - GDS, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, resumed at the eco stage after the clock-pin repair; hand-off; release run
+     - +0.803
+     - 0
+     - +0.043
+     - 0
+     - 0 router markers; deck: clean
+     - 1,193,220
+     - release 1.1: SIGNOFF OPEN, only the top-layer row open; 1,322 tie cells; clock network 24.27 mW; own grid check over 1.6% in the symbol-2 burst with the counted SRAM power
+
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r20; later
+runs are compared with it.

@@ -12,86 +12,104 @@ The chip is one flat level, `hanoi`, with its pad ring, about 60,000 standard ce
 
 <img src="doc/images/hanoi_route.png" alt="Routed chip" width="420">
 
-The picture shows the routed chip of run r16: the signal wires on Metal2 to Metal5 over the
-symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros of
-slices 0 to 2 and the pad ring, with the grid and fill left out.
+The picture shows the routed chip of run r20 (release 1.1): the signal wires on Metal2 to Metal5
+over the symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros
+of slices 0 to 2 and the pad ring, with the grid and fill left out.
 
 ## Targets and results
 
 The design is not signed off: one item of the sign-off command stays open as a fault of the
-command (below). The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later RTL
-changes need a reason from a report, a review or a failing test. The outline is fixed with it: a
-3,280 um square die and a 2,560 um core.
+command, and the own grid check misses its IR bar in the symbol-2 burst once the SRAMs draw their
+counted power (below). The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later
+RTL changes need a reason from a report, a review or a failing test. The outline was fixed at RTL
+freeze for a utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it,
+so utilization falls with the cell area.
 
-The figures come from run r16, one `make signoff` from a clean checkout of commit 5fb54d1 with
-`build/` empty and `FLOW_THREADS=8`: RTL to GDS and views, one whole run of the sign-off command,
-drc included, and every own check. Its last line reads SIGNOFF OPEN with only the routing check's
-top-layer row open. The bench, coverage, mutant and gatesim figures marked r17 come from the
-release run, `signoff run --release` on r16's databases with the bench that has the tests added
-since r16 (section Release 1.0). The runs are recorded in `runs/`.
+The figures come from run r20, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
+clone with `build/` empty: RTL to GDS and views, one whole run of the sign-off command, drc
+included, and every own check (record of r20, which also says how the run was resumed at its eco
+stage). Its sign-off line reads SIGNOFF OPEN with only the routing check's top-layer row open. Power,
+IR and current density are given with the SRAMs at their counted power (section Releases). The
+runs are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r16) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r16) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r16) |
-| Bench runs on RTL | all pass | 12 of 12 runs, 17 of 17 items (r16 and r17) | `bench` |
-| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r16 and r17) | `gatesim` |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (r16, bench of 5fb54d1); 30 of 30 and 19 of 20 (r17) | `mutants` |
-| RTL coverage, lines and branches | 90% each | 100% of 1,263 lines and 100% of 400 branches, with 8 written exclusions (r16 and r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0; the RTL comparison rests on 20,000 random cycles for 32 of 30,260 points (r16) | `equiv`, `rtl` |
-| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (2,559.84 by 2,559.06 um) (r16) | `placement`, `goals` |
-| Utilization, cells and macros over the core | 53% routed | 53.74%: 1,279,593 um2 of cells and 2,240,674 um2 of macros (r16) | `placement`, `make check-layout` |
-| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.438 and +0.031 ns, shift +1.073 and +0.031 ns, bist +0.438 and +0.031 ns (r16) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 1.031 ns (slow), `u_core.u_spi.miso_shift[10]_reg` (r16) | `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner; worst fanout 6 of 8 (r16) | `electrical` |
-| Static IR drop at the sign-off peak, symbol-3 burst | within 1.6% | VDD 0.902% (10.82 mV), VSS 0.897% (10.77 mV), at 134.4 mW (129.0 mW on the core grid), estimates on the typical-only SRAM power (r16) | `ir`, `power` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | VDD 1.366% (16.39 mV) and VSS 1.066% (12.79 mV) in the symbol-2 burst at 143.8 mW, worst current density 18.4% (r16); idle between bursts 14.8 mW, VDD 0.287% (r17); estimates on the SRAM Liberty | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 50.7%, a Metal1 VDD strap at (2915, 1391) um (r16) | `make check-current` |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r16) | `make scan-shift` |
-| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r16) | `make four-state` |
-| LVS | clean | 319,729 instances, 79,777 nets and 52 ports compared, 0 port faults (r16) | `lvs` |
-| DRC | clean | 0 violations of the 863 rules of the main, extra and density decks (r16) | `drc` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r20) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r20) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r20) |
+| Bench runs on RTL | all pass | 17 of 17 items (r20) | `bench` |
+| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r20) | `gatesim` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r20) | `mutants` |
+| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r20); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
+| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0 (r20) | `equiv`, `rtl` |
+| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r20) | `placement`, `goals` |
+| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,220 um2 of cells and 2,240,674 um2 of macros (r20) | `placement`, `make cells` |
+| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.043 ns, shift +0.900 and +0.043 ns, bist +0.803 and +0.043 ns (r20) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20) | `clocks` |
+| Clock pin slew | 150 ps at the typical corner | pass (r20) | `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r20) | `electrical` |
+| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.2 mW by the Liberty, 136.3 mW with the counted SRAM power; clock network 24.27 mW (r20, estimates) | `power` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.92% (10.99 mV), VSS 0.90%, at 136.3 mW (r20, estimate) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.703% (20.43 mV), over the bar, VSS 1.390%, current density 24.4%, at 143.1 mW; idle and BIST phases pass, worst 1.047% (r20, estimates) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 55.0%, a Metal1 VDD strap at (2917, 1414) um (r20, estimate) | `make check-current` |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r20) | `make scan-shift` |
+| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r20) | `make four-state` |
+| LVS | clean | clean, 26 of 26 items (r20) | `lvs` |
+| DRC | clean | 0 violations of the main, extra and density decks (r20) | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. Open items stand in `signoff/pending`, each with its figure. The
 sign-off routing check counts the pad cells' own bond-pad pins on TopMetal2 as signal nets above
 Metal5. That row is a fault of the command, and `make check-layout`, which finds every signal
-wire on Metal1 to Metal5, stands in (pass on r16).
+wire on Metal1 to Metal5, stands in (pass on r20).
 
 The worst paths of every mode at the slow and fast corners, with their clock latencies and cell
-and wire delays, are in the record of run r16 (`make paths`).
+and wire delays, are in the records of runs r16 and r20 (`make paths`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 carries the tag `release-1.0`. Its RTL, bench, constraints, flow and sign-off
-configuration are those of commit fdb6258. Run r18 ran the commands above in a fresh clone of
-that commit (`make signoff`, then `make handoff`): the flow stages were kept from a copy of r16's
-build by the content of their inputs, the views were written again, and one whole sign-off run
-ended SIGNOFF OPEN with only the top-layer row open, every own check passing. `make handoff`,
-repeated at commit 944b36e, whose only change to it is a note file among the reports, gave the
-hand-off set of the release.
+Each release is named by its commit. The figures of a release are those of its recorded runs.
 
-The release run r17, `signoff run signoff/hanoi.toml --release` on r16's databases, was made at
-commit c661e13, which differs from fdb6258 only in the Makefile's path of the own checks' netlist,
-a run record and the reason text of the pending row. It ended SIGNOFF FAIL, because the release
-bars allow no open item and the routing check's top-layer row stays open: 29 checks passed and
-that row alone failed. Its drc check left out the kit's extra rules, as the command does at a
-release of over 10,000 cells; r16 and r18 ran them and passed. Later commits add only run records,
-the hand-off note and document text.
+| Release | Commit | Runs | Verdict | Main figures |
+| --- | --- | --- | --- | --- |
+| 1.0 | a81e79a (design files of fdb6258) | r16, r17, r18 | SIGNOFF OPEN in r16 and r18 with the top-layer row open; SIGNOFF FAIL at the release bars in r17 on that row alone | setup +0.438 ns, hold +0.031 ns, 134.4 mW in the sign-off window (39.6 mW clock), cell area 1,279,593 um2, utilization 53.74%, IR 0.902% VDD, current density 50.7% |
+| 1.1 | cf82939 | r20 | SIGNOFF OPEN with the top-layer row open; own grid check over its IR bar in the symbol-2 burst with the counted SRAM power; SIGNOFF FAIL at the release bars on that row alone | setup +0.803 ns, hold +0.043 ns, 119.2 mW in the sign-off window by the Liberty (136.3 mW counted, 24.27 mW clock), cell area 1,193,220 um2, utilization 52.42%, IR 0.92% VDD, current density 55.0% |
 
-Closed: the specification and interface, the reference model, the RTL with its bench, coverage
-and mutants (30 of 30 and 19 of 20 in r17), the constraints of the three sign-off modes and of
-the capture cycles of scan test, the flow from RTL to a sealed, filled GDS, the hand-off set and
-the integration notes, and every sign-off check but one.
+Release 1.0 was built in r16 from a clean checkout of 5fb54d1, whose design files equal those of
+fdb6258. Run r18 ran the README's commands in a fresh clone of fdb6258 with the flow stages kept
+from a copy of r16's build, and `make handoff` there gave the hand-off set of the release. The
+release run r17 (`signoff run --release` on r16's databases, at commit c661e13) ended SIGNOFF FAIL
+because the release bars allow no open item; its drc left out the kit's extra rules, as the
+command does at a release of over 10,000 cells.
 
-Open: the routing check's top-layer row, a fault of the command for which `make check-layout`
-stands in. Every power, IR and current-density figure rests on the SRAMs' typical-only Liberty
-power and is an estimate. The known weaknesses follow.
+Release 1.1 is commit cf82939, on the RTL of release 1.0. Its flow shares the tie cells after
+placement (9,424 tied pins on 1,322 cells against 9,424 cells), may size scan flops within their
+family and never uses `sg13g2_buf_1`, starts the clock tree's leaves at `sg13g2_buf_4` without
+dummy loads and trims each leaf to its branch, and repairs clock pins over the slew limit on the
+extracted wires. Sign-off and the own grid check take the SRAMs at their counted power. Run r20
+built it in a fresh clone with an empty build folder, in two invocations of `make signoff` (the
+second from the eco stage, record of r20), and `make handoff` gave the hand-off set of 41 files.
+The release run, `signoff run --release` on r20's build, ended SIGNOFF FAIL: 29 checks passed and
+the top-layer row alone failed, since the release bars allow no open item. Its drc left out the
+kit's extra rules, as the command does at a release of over 10,000 cells; r20 ran them and passed.
+Later commits add only run records and document text.
+
+Closed in 1.1: cell area 1,193,220 um2 against a target of at most 1,215,600, power in the
+sign-off window 119.2 mW by the Liberty against 134.4, clock network power 24.27 mW against at
+most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.043 ns at the fast
+corner, a spread within every clock branch below release 1.0's at both corners, and 1,322 tie
+cells against at most 1,500.
+
+Open in 1.1: the routing check's top-layer row, a fault of the command for which `make
+check-layout` stands in. The own grid check reads 1.703% VDD drop in the symbol-2 burst against
+1.6% once the macros draw their counted power, and the current density at the sign-off peak is
+55.0% against 56%. Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim than in
+release 1.0, within the balancing tolerance. Every power, IR and current-density figure rests on
+the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
 
 ## Known weaknesses
 
-- Mutant 113 survives the mutant check (r17): `u_core.u_detect.in_valid` held at 1 as the enable
+- Mutant 113 survives the mutant check (r17 and r20): `u_core.u_detect.in_valid` held at 1 as the enable
   of the detector's noise sum (`rtl/hanoi_detect.sv`, line 219). A reading of the RTL, not a proof,
   finds that it changes no port in any state reached from reset under the rules of the interface.
   The mutant lets `noise_sum`, `noise_carry` and `channel_sat` load in cycles where `in_valid` is 0.
@@ -114,19 +132,29 @@ power and is an estimate. The known weaknesses follow.
   placement estimate and 323 fF on the routed wires (r12). Slew and capacitance are closed by the
   repair stage on the routed database, which takes sign-off's capacitance scale by corner (1.12
   slow, 0.88 fast) and keeps 10% on top.
-- Scan flops are kept from resizing, so a scan flop that drives a long net gets a buffer. The
-  worst setup path of r16 starts at such a flop (record of r16).
-- Every flop has a reset pin, so the flops without a reset take a tie cell: 8,168 of the 9,344
-  `sg13g2_tiehi` cells in the final database hold a flop's reset high.
+- Repair may size a scan flop within its family but stops at positive slack, so the core's worst
+  paths still start at `u_core.u_slice1.odd_total_re[15]_reg`, a `sg13g2_sdfrbpq_1` whose Q pin
+  drives 224 fF into a chain of four `sg13g2_buf_2` (record of r20).
+- Every flop has a reset pin, so the flops without a reset take a tie-high cell. The cells are
+  shared after placement, up to 8 pins within 120 um each: 1,306 `sg13g2_tiehi` and 16
+  `sg13g2_tielo` hold 9,424 pins in r20.
+- The clock tree's leaf pass holds each leaf within 0.1 ns of its branch median only where a leaf
+  buffer can be sized or delayed. Late subtrees keep the spread of the core_clk branch at 0.71 ns
+  and of the slice 1 branch at 0.42 ns at the slow corner (r20), and the SRAM clock offsets of
+  slice 0, slice 1 and symbol buffers 2 and 3 lie further from the 1.5 ns aim than in r16, each
+  within the 0.1 ns tolerance of the balancing.
 - The Booth partial-product code is written twice, in the accumulator and in the FFT
   multiplier; with the RTL frozen it stays so.
 - Verilator applies an asynchronous reset only on its falling edge. The bench therefore drops
   `rst_n` once after power-up, with `spi_csn` pulsed, so that every reset net falls; before that
   change, runs from random initial values failed for some seeds although the design clears those
   registers on the level of the reset.
-- Power and IR figures rest on the SRAMs' typical-only Liberty power and are estimates. The SRAM
-  share of r16 (20.18 mW in the symbol-3 burst) has not been compared with the access counts times
-  the Liberty energy of one access.
+- Power and IR figures rest on the SRAMs' typical-only Liberty power and are estimates. The
+  sign-off check adds one figure to every instance of a master, the largest difference between
+  counted and Liberty power among them, so the symbol buffers that are not read in the symbol-3
+  burst are overstated (17.1 mW added against a counted difference of 14.8 mW on r16).
+- Current density at the sign-off peak is 55.0% of the LEF limits with the counted SRAM power
+  against a bar of 56%, on a Metal1 VDD strap beside the east VDD pad (r20).
 
 ## Building and testing
 
@@ -162,8 +190,11 @@ pins, the abstract LEF, Liberty models and SPEF at the slow, typical and fast co
 each mode, the IR and current-density reports of the own checks, the logs of sign-off's `gatesim`
 run `test=bist` on the final netlist, and a `MANIFEST` with the size and SHA-256 of every file.
 Integration notes are in `doc/integration.rst`. `make paths` reports the worst setup and hold paths
-of every mode on the final database with sign-off's parasitics, and `make density` the local cell
-density of the placed design in 100 um bins.
+of every mode on the final database with sign-off's parasitics, `make density` the local cell
+density of the placed design in 100 um bins, and `make cells` the count and area of the final
+database's cells by class. `make sram-power`, after `make signoff`, counts the SRAM accesses of
+each window and writes `scripts/sram_power.tsv`, the counted macro power that the grid check
+reads.
 
 ## Tools
 
