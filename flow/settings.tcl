@@ -113,7 +113,7 @@ set ring_core_offset 4.5
 set topmetal1_width 6.0
 set topmetal1_pitch 75.6
 set topmetal1_offset 20.0
-set topmetal2_width 6.0
+set topmetal2_width 12.0
 set topmetal2_pitch 75.6
 set topmetal2_offset 20.0
 set sram_metal5_width 3.0
