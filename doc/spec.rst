@@ -838,6 +838,11 @@ macros' Metal4 supply pins and join TopMetal1. TopMetal2 straps run across TopMe
 and TopMetal2 ring in the 40 um gap joins the supply pads. No signal is routed above Metal5. Because
 the west side has no core supply pad, the north and south supply pads are placed toward the west.
 
+The TopMetal2 straps carry the current of the east supply pads and of the ring's west side across
+the core, so each strap is drawn on over the ring's TopMetal1 side of its own net and joined to it
+by a TopVia2 array. Where the other supply's pad connections cross the ring, the strap end keeps the
+widest part of the strap that clears them by 2.5 um, and an end narrower than 2 um is left out.
+
 The static IR drop must stay within 2% of 1.2 V (24 mV) on each rail at 1.25 times the peak-burst
 power. Drop scales linearly with current on a resistive grid, which puts the limit at the simulated
 peak at 24 / 1.25 = 19.2 mV, or 1.6%. Current density must stay under 70% of the technology LEF's DC
