@@ -199,6 +199,15 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: clean
      - 1,193,220
      - release 1.1: SIGNOFF OPEN, only the top-layer row open; 1,322 tie cells; clock network 24.27 mW; own grid check over 1.6% in the symbol-2 burst with the counted SRAM power
+   * - r21 (``r21_grid_strap_ends.rst``)
+     - GDS and views of commit 3aaff2e; sign-off grid, routing, macros, power, ir and drc without the kit's extra rules (lvs not ended); own grid and layout checks
+     - not timed by sign-off
+     - not timed by sign-off
+     - not timed by sign-off
+     - 0
+     - 0 router markers; deck: clean without the extra rules
+     - 1,193,318 (``make cells``)
+     - TopMetal2 straps 12 um and joined to the ring: own grid check passes, symbol-2 burst VDD 1.366%; placement and routed signal nets equal to a build of 204e384
 
 ``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r20; later
 runs are compared with it.

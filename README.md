@@ -19,8 +19,11 @@ of slices 0 to 2 and the pad ring, with the grid and fill left out.
 ## Targets and results
 
 The design is not signed off: one item of the sign-off command stays open as a fault of the
-command, and the own grid check misses its IR bar in the symbol-2 burst once the SRAMs draw their
-counted power (below). The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later
+command. Release 1.1 (run r20) missed the own grid check's IR bar in the symbol-2 burst once the
+SRAMs drew their counted power. Commit 3aaff2e then widened the TopMetal2 straps to 12 um and joined
+them to the ring's east and west sides, and on that grid the own grid check passes in run r21, a
+working build whose placement and routing equal those of r20 (section Releases). A whole sign-off
+run of that commit in a fresh clone, as r20 was, is still to be made. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later
 RTL changes need a reason from a report, a review or a failing test. The outline was fixed at RTL
 freeze for a utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it,
 so utilization falls with the cell area.
@@ -30,7 +33,8 @@ clone with `build/` empty: RTL to GDS and views, one whole run of the sign-off c
 included, and every own check (record of r20, which also says how the run was resumed at its eco
 stage). Its sign-off line reads SIGNOFF OPEN with only the routing check's top-layer row open. Power,
 IR and current density are given with the SRAMs at their counted power (section Releases). The
-runs are recorded in `runs/`.
+IR and current-density rows come from run r21, on the grid of commit 3aaff2e. The runs are recorded
+in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
@@ -49,9 +53,9 @@ runs are recorded in `runs/`.
 | Clock pin slew | 150 ps at the typical corner | pass (r20) | `clocks` |
 | Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r20) | `electrical` |
 | Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.2 mW by the Liberty, 136.3 mW with the counted SRAM power; clock network 24.27 mW (r20, estimates) | `power` |
-| Static IR drop at the sign-off peak | within 1.6% | VDD 0.92% (10.99 mV), VSS 0.90%, at 136.3 mW (r20, estimate) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.703% (20.43 mV), over the bar, VSS 1.390%, current density 24.4%, at 143.1 mW; idle and BIST phases pass, worst 1.047% (r20, estimates) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 55.0%, a Metal1 VDD strap at (2917, 1414) um (r20, estimate) | `make check-current` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r21, estimate); 0.92% and 0.90% on the grid of release 1.1 (r20) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r21, estimates); 1.703% VDD on the grid of release 1.1 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r21, estimate); 55.0% on the grid of release 1.1 (r20) | `make check-current` |
 | Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r20) | `make scan-shift` |
 | Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r20) | `make four-state` |
 | LVS | clean | clean, 26 of 26 items (r20) | `lvs` |
@@ -92,7 +96,7 @@ second from the eco stage, record of r20), and `make handoff` gave the hand-off 
 The release run, `signoff run --release` on r20's build, ended SIGNOFF FAIL: 29 checks passed and
 the top-layer row alone failed, since the release bars allow no open item. Its drc left out the
 kit's extra rules, as the command does at a release of over 10,000 cells; r20 ran them and passed.
-Later commits add only run records and document text.
+The commits up to 204e384 add only run records and document text.
 
 Closed in 1.1: cell area 1,193,220 um2 against a target of at most 1,215,600, power in the
 sign-off window 119.2 mW by the Liberty against 134.4, clock network power 24.27 mW against at
@@ -105,7 +109,22 @@ check-layout` stands in. The own grid check reads 1.703% VDD drop in the symbol-
 1.6% once the macros draw their counted power, and the current density at the sign-off peak is
 55.0% against 56%. Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim than in
 release 1.0, within the balancing tolerance. Every power, IR and current-density figure rests on
-the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
+the SRAMs' typical-only Liberty and is an estimate.
+
+After 1.1, commit 3aaff2e changes the power grid alone. pdngen had left most TopMetal2 straps short
+of the ring's TopMetal1 sides, so the east supply pad fed the core mainly through the Metal1 rails.
+The pdn stage now joins each strap end to the ring side of its own net with a TopVia2 array, and the
+straps are 12 um wide. Nothing above Metal5 carries a signal, so the flow's other stages are
+unchanged: run r21, which built that commit from RTL at 8 threads, gave the same placement and the same
+routed signal nets as a build of 204e384 on the same machine, and its sign-off power (136.34 mW) and
+wire length (3,849,547 um) lie within 0.01% of r20's. On r21
+the own grid check passes in every window, the symbol-2 burst at 1.366% VDD drop (16.40 mV) and 1.160% VSS, and the
+sign-off peak reads 0.695% VDD drop and 20.4% current density. Sign-off's grid, routing (the
+top-layer row open as before), macros, power and ir checks passed on r21, and so did its drc
+without the kit's extra rules. Its lvs had not ended when these records were written and has no
+verdict on r21. The whole sign-off run of that commit in a fresh clone and its
+release run are still to be made, and until then release 1.1 stays the released state. The known
+weaknesses follow.
 
 ## Known weaknesses
 
@@ -153,8 +172,10 @@ the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
   sign-off check adds one figure to every instance of a master, the largest difference between
   counted and Liberty power among them, so the symbol buffers that are not read in the symbol-3
   burst are overstated (17.1 mW added against a counted difference of 14.8 mW on r16).
-- Current density at the sign-off peak is 55.0% of the LEF limits with the counted SRAM power
-  against a bar of 56%, on a Metal1 VDD strap beside the east VDD pad (r20).
+- The worst static drop lies on a few large clock buffers of slice 0's tree at the end of Metal1
+  rails that stop at the keep-out of `u_acc_g1`, 47 um from their nearest via stack; about 5 mV of
+  the symbol-2 burst's worst VDD drop arises near that rail end (record of r21). Six VDD strap
+  ends on TopMetal2 stay short of the ring, where the VSS pad connections leave no room.
 
 ## Building and testing
 
