@@ -22,7 +22,8 @@ The design is not signed off: one item of the sign-off command stays open as a f
 command. Release 1.1 (run r20) missed the own grid check's IR bar in the symbol-2 burst once the
 SRAMs drew their counted power. Commit 3aaff2e then widened the TopMetal2 straps to 12 um and joined
 them to the ring's east and west sides, and on that grid the own grid check passes in run r21, a
-working build whose placement and routing equal those of r20 (section Releases). A whole sign-off
+working build whose placement and routing equal those of a build of release 1.1's scripts (section
+Releases). A whole sign-off
 run of that commit in a fresh clone, as r20 was, is still to be made. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later
 RTL changes need a reason from a report, a review or a failing test. The outline was fixed at RTL
 freeze for a utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it,
@@ -119,9 +120,9 @@ unchanged: run r21, which built that commit from RTL at 8 threads, gave the same
 routed signal nets as a build of 204e384 on the same machine, and its sign-off power (136.34 mW) and
 wire length (3,849,547 um) lie within 0.01% of r20's. On r21
 the own grid check passes in every window, the symbol-2 burst at 1.366% VDD drop (16.40 mV) and 1.160% VSS, and the
-sign-off peak reads 0.695% VDD drop and 20.4% current density. Sign-off's grid, routing (the
-top-layer row open as before), macros, power and ir checks passed on r21, and so did its drc
-without the kit's extra rules. Its lvs had not ended when these records were written and has no
+sign-off peak reads 0.695% VDD drop and 20.4% current density. Sign-off's grid, macros, power and ir checks
+passed on r21, its routing check stayed open on the top-layer row alone, and its drc without the
+kit's extra rules passed. Its lvs had not ended when these records were written and has no
 verdict on r21. The whole sign-off run of that commit in a fresh clone and its
 release run are still to be made, and until then release 1.1 stays the released state. The known
 weaknesses follow.
