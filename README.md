@@ -12,64 +12,61 @@ The chip is one flat level, `hanoi`, with its pad ring, about 60,000 standard ce
 
 <img src="doc/images/hanoi_route.png" alt="Routed chip" width="420">
 
-The picture shows the routed chip of run r20 (release 1.1): the signal wires on Metal2 to Metal5
+The picture shows the routed chip of run r22 (release 1.1): the signal wires on Metal2 to Metal5
 over the symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros
 of slices 0 to 2 and the pad ring, with the grid and fill left out.
 
 ## Targets and results
 
 The design is not signed off: one item of the sign-off command stays open as a fault of the
-command. Release 1.1 (run r20) missed the own grid check's IR bar in the symbol-2 burst once the
-SRAMs drew their counted power. Commit 3aaff2e then widened the TopMetal2 straps to 12 um and joined
-them to the ring's east and west sides, and on that grid the own grid check passes in run r21, a
-working build whose placement and routing equal those of a build of release 1.1's scripts (section
-Releases). A whole sign-off
-run of that commit in a fresh clone, as r20 was, is still to be made. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later
-RTL changes need a reason from a report, a review or a failing test. The outline was fixed at RTL
-freeze for a utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it,
-so utilization falls with the cell area.
+command. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later RTL changes
+need a reason from a report, a review or a failing test. The outline was fixed at RTL freeze for a
+utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it, so
+utilization falls with the cell area.
 
-The figures come from run r20, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
-clone with `build/` empty: RTL to GDS and views, one whole run of the sign-off command, drc
-included, and every own check (record of r20, which also says how the run was resumed at its eco
-stage). Its sign-off line reads SIGNOFF OPEN with only the routing check's top-layer row open. Power,
-IR and current density are given with the SRAMs at their counted power (section Releases). The
-IR and current-density rows come from run r21, on the grid of commit 3aaff2e. The runs are recorded
-in `runs/`.
+The figures come from run r22, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 458ac4b with `build/` empty (record of r22). When these records were written, r22
+had built the chip from RTL to GDS and views, and every check of its sign-off run had ended but
+drc, which was still running the kit's extra rules. Every ended check passed except the routing
+check's top-layer row. The own checks follow drc in the same invocation and had not yet run, so
+the rows of the own checks name r21, whose final database is byte-identical to r22's, or r20. The
+run's `figures:` line and `runs/signoff.csv` come at its end, so `runs/signoff.csv` is still
+r20's. Power, IR and current density are given with the SRAMs at their counted power (section
+Releases). The runs are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r20) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r20) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r20) |
-| Bench runs on RTL | all pass | 17 of 17 items (r20) | `bench` |
-| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r20) | `gatesim` |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r20) | `mutants` |
-| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r20); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0 (r20) | `equiv`, `rtl` |
-| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r20) | `placement`, `goals` |
-| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,220 um2 of cells and 2,240,674 um2 of macros (r20) | `placement`, `make cells` |
-| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.043 ns, shift +0.900 and +0.043 ns, bist +0.803 and +0.043 ns (r20) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20) | `clocks` |
-| Clock pin slew | 150 ps at the typical corner | pass (r20) | `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r20) | `electrical` |
-| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.2 mW by the Liberty, 136.3 mW with the counted SRAM power; clock network 24.27 mW (r20, estimates) | `power` |
-| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r21, estimate); 0.92% and 0.90% on the grid of release 1.1 (r20) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r21, estimates); 1.703% VDD on the grid of release 1.1 (r20) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r21, estimate); 55.0% on the grid of release 1.1 (r20) | `make check-current` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r22) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r22) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r22) |
+| Bench runs on RTL | all pass | 17 of 17 items (r22) | `bench` |
+| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r22) | `gatesim` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r22) | `mutants` |
+| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r22); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
+| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0 (r22) | `equiv`, `rtl` |
+| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r22) | `placement`, `goals` |
+| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,318 um2 of cells and 2,240,674 um2 of macros (r22) | `placement`, `make cells` |
+| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.039 ns, shift +0.900 and +0.039 ns, bist +0.803 and +0.039 ns (r22) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20); pass (r22) | `clocks` |
+| Clock pin slew | 150 ps at the typical corner | pass (r22) | `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r22) | `electrical` |
+| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.24 mW by the Liberty, 136.34 mW with the counted SRAM power; clock network 24.28 mW (r22, estimates) | `power` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r22, estimate) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r21, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r21, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
 | Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r20) | `make scan-shift` |
 | Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r20) | `make four-state` |
-| LVS | clean | clean, 26 of 26 items (r20) | `lvs` |
-| DRC | clean | 0 violations of the main, extra and density decks (r20) | `drc` |
+| LVS | clean | clean, 26 of 26 items (r22) | `lvs` |
+| DRC | clean | 0 violations of the main, extra and density decks on the grid of cf82939 (r20); 0 without the extra rules (r21); r22 not ended | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. Open items stand in `signoff/pending`, each with its figure. The
 sign-off routing check counts the pad cells' own bond-pad pins on TopMetal2 as signal nets above
 Metal5. That row is a fault of the command, and `make check-layout`, which finds every signal
-wire on Metal1 to Metal5, stands in (pass on r20).
+wire on Metal1 to Metal5, stands in (pass on r21).
 
 The worst paths of every mode at the slow and fast corners, with their clock latencies and cell
-and wire delays, are in the records of runs r16 and r20 (`make paths`).
+and wire delays, are in the records of runs r16, r20 and r22 (`make paths`).
 
 ## Releases
 
@@ -78,7 +75,8 @@ Each release is named by its commit. The figures of a release are those of its r
 | Release | Commit | Runs | Verdict | Main figures |
 | --- | --- | --- | --- | --- |
 | 1.0 | a81e79a (design files of fdb6258) | r16, r17, r18 | SIGNOFF OPEN in r16 and r18 with the top-layer row open; SIGNOFF FAIL at the release bars in r17 on that row alone | setup +0.438 ns, hold +0.031 ns, 134.4 mW in the sign-off window (39.6 mW clock), cell area 1,279,593 um2, utilization 53.74%, IR 0.902% VDD, current density 50.7% |
-| 1.1 | cf82939 | r20 | SIGNOFF OPEN with the top-layer row open; own grid check over its IR bar in the symbol-2 burst with the counted SRAM power; SIGNOFF FAIL at the release bars on that row alone | setup +0.803 ns, hold +0.043 ns, 119.2 mW in the sign-off window by the Liberty (136.3 mW counted, 24.27 mW clock), cell area 1,193,220 um2, utilization 52.42%, IR 0.92% VDD, current density 55.0% |
+| 1.1, first build | cf82939 | r20 | SIGNOFF OPEN with the top-layer row open; own grid check over its IR bar in the symbol-2 burst with the counted SRAM power; SIGNOFF FAIL at the release bars on that row alone; replaced by 458ac4b | setup +0.803 ns, hold +0.043 ns, 119.2 mW in the sign-off window by the Liberty (136.3 mW counted, 24.27 mW clock), cell area 1,193,220 um2, utilization 52.42%, IR 0.92% VDD, current density 55.0% |
+| 1.1 | 458ac4b (design files of 3aaff2e) | r21, r22 (not ended) | r22: every ended sign-off check passed but the top-layer row; drc, the own checks, the release run and the hand-off set still to come | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst (r21), current density 20.4% (r21) |
 
 Release 1.0 was built in r16 from a clean checkout of 5fb54d1, whose design files equal those of
 fdb6258. Run r18 ran the README's commands in a fresh clone of fdb6258 with the flow stages kept
@@ -87,49 +85,43 @@ release run r17 (`signoff run --release` on r16's databases, at commit c661e13) 
 because the release bars allow no open item; its drc left out the kit's extra rules, as the
 command does at a release of over 10,000 cells.
 
-Release 1.1 is commit cf82939, on the RTL of release 1.0. Its flow shares the tie cells after
+Release 1.1 is commit 458ac4b, on the RTL of release 1.0, once run r22 has ended. Its flow shares the tie cells after
 placement (9,424 tied pins on 1,322 cells against 9,424 cells), may size scan flops within their
 family and never uses `sg13g2_buf_1`, starts the clock tree's leaves at `sg13g2_buf_4` without
 dummy loads and trims each leaf to its branch, and repairs clock pins over the slew limit on the
-extracted wires. Sign-off and the own grid check take the SRAMs at their counted power. Run r20
-built it in a fresh clone with an empty build folder, in two invocations of `make signoff` (the
-second from the eco stage, record of r20), and `make handoff` gave the hand-off set of 41 files.
-The release run, `signoff run --release` on r20's build, ended SIGNOFF FAIL: 29 checks passed and
-the top-layer row alone failed, since the release bars allow no open item. Its drc left out the
-kit's extra rules, as the command does at a release of over 10,000 cells; r20 ran them and passed.
-The commits up to 204e384 add only run records and document text.
+extracted wires. Sign-off and the own grid check take the SRAMs at their counted power. Its grid
+joins each TopMetal2 strap end to the ring side of its own net with a TopVia2 array, and the straps
+are 12 um wide (commit 3aaff2e), because pdngen had left most of them short of the ring's TopMetal1
+sides and the east supply pad fed the core mainly through the Metal1 rails. Nothing above Metal5
+carries a signal, so the grid changed no other stage: r22's placement, routing and final database
+are byte-identical to those of r21, which built the same design files first, and r21's placement
+and routed signal nets equal those of a build of cf82939's scripts on the same machine.
 
-Closed in 1.1: cell area 1,193,220 um2 against a target of at most 1,215,600, power in the
-sign-off window 119.2 mW by the Liberty against 134.4, clock network power 24.27 mW against at
-most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.043 ns at the fast
-corner, a spread within every clock branch below release 1.0's at both corners, and 1,322 tie
-cells against at most 1,500.
+The first build of release 1.1's scripts, run r20 at commit cf82939, still had the old grid. Its
+sign-off run passed every check but the top-layer row, and it made a hand-off set, but its own grid
+check read 1.703% VDD drop in the symbol-2 burst against 1.6% once the macros drew their counted
+power, and its current density at the sign-off peak was 55.0% against 56%. Commit 458ac4b replaces
+it. Run r22 builds 458ac4b in a fresh clone with an empty build folder in one invocation of `make
+signoff`. It had not ended when these records were written (record of r22), so the hand-off set of
+458ac4b is not yet made, and the last one made is r20's. The commits after 458ac4b add only run
+records and document text.
 
-Open in 1.1: the routing check's top-layer row, a fault of the command for which `make
-check-layout` stands in. The own grid check reads 1.703% VDD drop in the symbol-2 burst against
-1.6% once the macros draw their counted power, and the current density at the sign-off peak is
-55.0% against 56%. Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim than in
-release 1.0, within the balancing tolerance. Every power, IR and current-density figure rests on
-the SRAMs' typical-only Liberty and is an estimate.
+Closed in 1.1 so far: cell area 1,193,318 um2 against a target of at most 1,215,600, power in
+the sign-off window 119.24 mW by the Liberty against 134.4, clock network power 24.28 mW against
+at most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.039 ns at the fast
+corner against release 1.0's +0.031, a spread within every clock branch below release 1.0's at
+both corners, and 1,322 tie cells against at most 1,500 (r22). With the macros at their counted
+power, the own grid check passed in every window on r21 (1.366% VDD drop in the symbol-2 burst).
 
-After 1.1, commit 3aaff2e changes the power grid alone. pdngen had left most TopMetal2 straps short
-of the ring's TopMetal1 sides, so the east supply pad fed the core mainly through the Metal1 rails.
-The pdn stage now joins each strap end to the ring side of its own net with a TopVia2 array, and the
-straps are 12 um wide. Nothing above Metal5 carries a signal, so the flow's other stages are
-unchanged: run r21, which built that commit from RTL at 8 threads, gave the same placement and the same
-routed signal nets as a build of 204e384 on the same machine, and its sign-off power (136.34 mW) and
-wire length (3,849,547 um) lie within 0.01% of r20's. On r21
-the own grid check passes in every window, the symbol-2 burst at 1.366% VDD drop (16.40 mV) and 1.160% VSS, and the
-sign-off peak reads 0.695% VDD drop and 20.4% current density. Sign-off's grid, macros, power and ir checks
-passed on r21, its routing check stayed open on the top-layer row alone, and its drc without the
-kit's extra rules passed. Its lvs had not ended when these records were written and has no
-verdict on r21. The whole sign-off run of that commit in a fresh clone and its
-release run are still to be made, and until then release 1.1 stays the released state. The known
-weaknesses follow.
+Open in 1.1: the end of run r22 (drc with the kit's extra rules, the own checks in the same
+invocation, `runs/signoff.csv`), its release run and `make handoff`. The routing check's top-layer
+row stays open, a fault of the command for which `make check-layout` stands in. Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim
+than in release 1.0, within the balancing tolerance. Every power, IR and current-density figure
+rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
 
 ## Known weaknesses
 
-- Mutant 113 survives the mutant check (r17 and r20): `u_core.u_detect.in_valid` held at 1 as the enable
+- Mutant 113 survives the mutant check (r17, r20 and r22): `u_core.u_detect.in_valid` held at 1 as the enable
   of the detector's noise sum (`rtl/hanoi_detect.sv`, line 219). A reading of the RTL, not a proof,
   finds that it changes no port in any state reached from reset under the rules of the interface.
   The mutant lets `noise_sum`, `noise_carry` and `channel_sat` load in cycles where `in_valid` is 0.
@@ -154,13 +146,13 @@ weaknesses follow.
   slow, 0.88 fast) and keeps 10% on top.
 - Repair may size a scan flop within its family but stops at positive slack, so the core's worst
   paths still start at `u_core.u_slice1.odd_total_re[15]_reg`, a `sg13g2_sdfrbpq_1` whose Q pin
-  drives 224 fF into a chain of four `sg13g2_buf_2` (record of r20).
+  drives 224 fF into a chain of four `sg13g2_buf_2` (records of r20 and r22).
 - Every flop has a reset pin, so the flops without a reset take a tie-high cell. The cells are
   shared after placement, up to 8 pins within 120 um each: 1,306 `sg13g2_tiehi` and 16
-  `sg13g2_tielo` hold 9,424 pins in r20.
+  `sg13g2_tielo` hold 9,424 pins in r22.
 - The clock tree's leaf pass holds each leaf within 0.1 ns of its branch median only where a leaf
   buffer can be sized or delayed. Late subtrees keep the spread of the core_clk branch at 0.71 ns
-  and of the slice 1 branch at 0.42 ns at the slow corner (r20), and the SRAM clock offsets of
+  and of the slice 1 branch at 0.42 ns at the slow corner (r22), and the SRAM clock offsets of
   slice 0, slice 1 and symbol buffers 2 and 3 lie further from the 1.5 ns aim than in r16, each
   within the 0.1 ns tolerance of the balancing.
 - The Booth partial-product code is written twice, in the accumulator and in the FFT
