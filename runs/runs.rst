@@ -209,14 +209,14 @@ that decided something is in the file named in the first column.
      - 1,193,318 (``make cells``)
      - TopMetal2 straps 12 um and joined to the ring: own grid check passes, symbol-2 burst VDD 1.366%; placement and routed signal nets equal to a build of 204e384
    * - r22 (``r22_release_1_1.rst``)
-     - fresh clone of 458ac4b, ``make signoff``: GDS and views, every sign-off check but drc ended when recorded
+     - fresh clone of 458ac4b, ``make signoff``: GDS, views, whole sign-off run, own checks (two in a second invocation); two release runs; hand-off set
      - +0.803
      - 0
      - +0.039
      - 0
-     - 0 router markers; drc not ended when recorded
-     - 1,193,318 (``make cells`` on r21's identical database)
-     - release 1.1 build: every ended sign-off check passed but the top-layer row; own checks, release run and hand-off to come
+     - 0 router markers; deck: clean with the extra rules
+     - 1,193,318
+     - release 1.1: SIGNOFF OPEN, only the top-layer row open; every own check passes; release runs SIGNOFF FAIL on rtl and the top-layer row, then on the top-layer row alone; 41 hand-off files
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r20; later
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22; later
 runs are compared with it.

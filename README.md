@@ -25,14 +25,12 @@ utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps
 utilization falls with the cell area.
 
 The figures come from run r22, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 458ac4b with `build/` empty (record of r22). When these records were written, r22
-had built the chip from RTL to GDS and views, and every check of its sign-off run had ended but
-drc, which was still running the kit's extra rules. Every ended check passed except the routing
-check's top-layer row. The own checks follow drc in the same invocation and had not yet run, so
-the rows of the own checks name r21, whose final database is byte-identical to r22's, or r20. The
-run's `figures:` line and `runs/signoff.csv` come at its end, so `runs/signoff.csv` is still
-r20's. Power, IR and current density are given with the SRAMs at their counted power (section
-Releases). The runs are recorded in `runs/`.
+clone of commit 458ac4b with `build/` empty (record of r22). The sign-off command ended SIGNOFF
+OPEN with the routing check's top-layer row alone open, and `runs/signoff.csv` is its. Of the own
+checks, `scan-shift`, `four-state` and `check-layout` passed in that invocation, which the end of
+the machine's work session then stopped; `check-current` and `grid-ir` passed in a second
+invocation on the same clone and build. Power, IR and current density are given with the SRAMs at
+their counted power (section Releases). The runs are recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
@@ -43,7 +41,7 @@ Releases). The runs are recorded in `runs/`.
 | Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r22) | `gatesim` |
 | Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r22) | `mutants` |
 | RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r22); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0 (r22) | `equiv`, `rtl` |
+| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0 (r22); the rtl check of r22's first release run failed on the same netlist, its second passed (record of r22) | `equiv`, `rtl` |
 | Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r22) | `placement`, `goals` |
 | Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,318 um2 of cells and 2,240,674 um2 of macros (r22) | `placement`, `make cells` |
 | Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.039 ns, shift +0.900 and +0.039 ns, bist +0.803 and +0.039 ns (r22) | `slack` |
@@ -52,18 +50,18 @@ Releases). The runs are recorded in `runs/`.
 | Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r22) | `electrical` |
 | Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.24 mW by the Liberty, 136.34 mW with the counted SRAM power; clock network 24.28 mW (r22, estimates) | `power` |
 | Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r22, estimate) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r21, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r21, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r20) | `make scan-shift` |
-| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r20) | `make four-state` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r22, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r22, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r22) | `make scan-shift` |
+| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r22) | `make four-state` |
 | LVS | clean | clean, 26 of 26 items (r22) | `lvs` |
-| DRC | clean | 0 violations of the main, extra and density decks on the grid of cf82939 (r20); 0 without the extra rules (r21); r22 not ended | `drc` |
+| DRC | clean | 0 violations of the main, extra and density decks (r22) | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. Open items stand in `signoff/pending`, each with its figure. The
 sign-off routing check counts the pad cells' own bond-pad pins on TopMetal2 as signal nets above
 Metal5. That row is a fault of the command, and `make check-layout`, which finds every signal
-wire on Metal1 to Metal5, stands in (pass on r21).
+wire on Metal1 to Metal5, stands in (pass on r22).
 
 The worst paths of every mode at the slow and fast corners, with their clock latencies and cell
 and wire delays, are in the records of runs r16, r20 and r22 (`make paths`).
@@ -76,7 +74,7 @@ Each release is named by its commit. The figures of a release are those of its r
 | --- | --- | --- | --- | --- |
 | 1.0 | a81e79a (design files of fdb6258) | r16, r17, r18 | SIGNOFF OPEN in r16 and r18 with the top-layer row open; SIGNOFF FAIL at the release bars in r17 on that row alone | setup +0.438 ns, hold +0.031 ns, 134.4 mW in the sign-off window (39.6 mW clock), cell area 1,279,593 um2, utilization 53.74%, IR 0.902% VDD, current density 50.7% |
 | 1.1, first build | cf82939 | r20 | SIGNOFF OPEN with the top-layer row open; own grid check over its IR bar in the symbol-2 burst with the counted SRAM power; SIGNOFF FAIL at the release bars on that row alone; replaced by 458ac4b | setup +0.803 ns, hold +0.043 ns, 119.2 mW in the sign-off window by the Liberty (136.3 mW counted, 24.27 mW clock), cell area 1,193,220 um2, utilization 52.42%, IR 0.92% VDD, current density 55.0% |
-| 1.1 | 458ac4b (design files of 3aaff2e) | r21, r22 (not ended) | r22: every ended sign-off check passed but the top-layer row; drc, the own checks, the release run and the hand-off set still to come | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst (r21), current density 20.4% (r21) |
+| 1.1 | 458ac4b (design files of 3aaff2e) | r21, r22 | SIGNOFF OPEN in r22 with the top-layer row open and every own check passing; release runs SIGNOFF FAIL on the rtl check and that row, then on that row alone | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst, current density 20.4% |
 
 Release 1.0 was built in r16 from a clean checkout of 5fb54d1, whose design files equal those of
 fdb6258. Run r18 ran the README's commands in a fresh clone of fdb6258 with the flow stages kept
@@ -85,7 +83,7 @@ release run r17 (`signoff run --release` on r16's databases, at commit c661e13) 
 because the release bars allow no open item; its drc left out the kit's extra rules, as the
 command does at a release of over 10,000 cells.
 
-Release 1.1 is commit 458ac4b, on the RTL of release 1.0, once run r22 has ended. Its flow shares the tie cells after
+Release 1.1 is commit 458ac4b, on the RTL of release 1.0. Its flow shares the tie cells after
 placement (9,424 tied pins on 1,322 cells against 9,424 cells), may size scan flops within their
 family and never uses `sg13g2_buf_1`, starts the clock tree's leaves at `sg13g2_buf_4` without
 dummy loads and trims each leaf to its branch, and repairs clock pins over the slew limit on the
@@ -101,22 +99,28 @@ The first build of release 1.1's scripts, run r20 at commit cf82939, still had t
 sign-off run passed every check but the top-layer row, and it made a hand-off set, but its own grid
 check read 1.703% VDD drop in the symbol-2 burst against 1.6% once the macros drew their counted
 power, and its current density at the sign-off peak was 55.0% against 56%. Commit 458ac4b replaces
-it. Run r22 builds 458ac4b in a fresh clone with an empty build folder in one invocation of `make
-signoff`. It had not ended when these records were written (record of r22), so the hand-off set of
-458ac4b is not yet made, and the last one made is r20's. The commits after 458ac4b add only run
-records and document text.
+it. Run r22 built 458ac4b in a fresh clone with an empty build folder: `make signoff` rebuilt the
+chip in 185 minutes, and its sign-off run ended SIGNOFF OPEN with the top-layer row alone open. The
+end of the machine's work session stopped the invocation after three of its five own checks, and
+the other two passed in a second invocation on the same build. The release run on that build ended
+SIGNOFF FAIL on the rtl check and the top-layer row; a second release run on the same build, and a
+run of the rtl check alone, passed the rtl check, so the second release run failed on the
+top-layer row alone. `make handoff` on r22's build gave the 41 files of the 1.1 hand-off set. The
+commits after 458ac4b add only run records, document text and the layout picture, drawn from the
+final database of r21, byte-identical to r22's and to the picture that `make image` drew in r22's
+build.
 
-Closed in 1.1 so far: cell area 1,193,318 um2 against a target of at most 1,215,600, power in
+Closed in 1.1: cell area 1,193,318 um2 against a target of at most 1,215,600, power in
 the sign-off window 119.24 mW by the Liberty against 134.4, clock network power 24.28 mW against
 at most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.039 ns at the fast
 corner against release 1.0's +0.031, a spread within every clock branch below release 1.0's at
 both corners, and 1,322 tie cells against at most 1,500 (r22). With the macros at their counted
-power, the own grid check passed in every window on r21 (1.366% VDD drop in the symbol-2 burst).
+power, the own grid check passed in every window (r22, 1.366% VDD drop in the symbol-2 burst).
 
-Open in 1.1: the end of run r22 (drc with the kit's extra rules, the own checks in the same
-invocation, `runs/signoff.csv`), its release run and `make handoff`. The routing check's top-layer
-row stays open, a fault of the command for which `make check-layout` stands in. Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim
-than in release 1.0, within the balancing tolerance. Every power, IR and current-density figure
+Open in 1.1: the routing check's top-layer row stays open, a fault of the command for which `make
+check-layout` stands in. The rtl check gave two results on one build (record of r22). Four of the
+eleven SRAM clock offsets lie further from their 1.5 ns aim than in release 1.0, within the
+balancing tolerance. Every power, IR and current-density figure
 rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
 
 ## Known weaknesses
@@ -155,6 +159,12 @@ rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesse
   and of the slice 1 branch at 0.42 ns at the slow corner (r22), and the SRAM clock offsets of
   slice 0, slice 1 and symbol buffers 2 and 3 lie further from the 1.5 ns aim than in r16, each
   within the 0.1 ns tolerance of the balancing.
+- The sign-off rtl check gave two results on r22's build with the same final netlist and RTL: it
+  failed in the first release run, pairing 8,228 registers with the RTL's where the other runs
+  paired 9,261, and passed in the sign-off run, in a run of the check alone and in the second
+  release run. The cause was not found; the failing run's check ran beside the own checks' window
+  simulation and grid analysis. Its notes named 1,090 registers of the RTL and 803 of the netlist
+  without a partner, where the passing runs printed no such note.
 - The Booth partial-product code is written twice, in the accumulator and in the FFT
   multiplier; with the RTL frozen it stays so.
 - Verilator applies an asynchronous reset only on its falling edge. The bench therefore drops
