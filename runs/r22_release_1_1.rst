@@ -3,7 +3,7 @@ r22: release 1.1 with the joined grid, from a fresh clone
 =========================================================
 
 Run r22 is one ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-458ac4b with ``build/`` a link to an empty folder, followed by the release run and ``make handoff``
+458ac4b with ``build/`` a link to an empty folder, followed by two release runs and ``make handoff``
 on the same build. Commit 458ac4b carries the grid of commit 3aaff2e (TopMetal2 straps 12 um wide
 and joined to the ring's east and west sides, record of r21) on the scripts and RTL of r20; the
 commits between them change only records and document text.
