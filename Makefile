@@ -213,7 +213,7 @@ PHYS_THREADS ?= 3
 LAYOUT_ODB ?= $(BUILD_DIR)/final.odb
 LAYOUT_PLACED ?= 0
 CURRENT_ODB ?= $(BUILD_DIR)/final.odb
-CURRENT_CSV ?= build/signoff/$(DESIGN)/ir/VDD.current.csv build/signoff/$(DESIGN)/ir/VSS.current.csv
+CURRENT_CSV ?= $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 IR_ODB ?= $(BUILD_DIR)/final.odb
 SELFTEST_ODB ?= $(PLACED)
 OPENROAD_PYTHON ?= openroad -python -exit -no_splash
@@ -450,17 +450,27 @@ image: $(BUILD_DIR)/final.odb
 # whole sign-off
 # The command and the project's own checks all run, and the target fails if
 # any of them failed. SIGNOFF OPEN counts as a pass of the command.
+# The own checks run beside the command, whose last two hours are one
+# single-threaded drc deck, and their lines are shown after its verdict.
+# check-current reads the command's IR report, so it runs last.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift four-state check-layout check-current grid-ir
+OWN_CHECKS := scan-shift four-state check-layout grid-ir
+OWN_LOG := $(PHYS_LOGS)/own_checks.log
 
-signoff: gds views
-	@mkdir -p $(dir $(SIGNOFF_OUT))
+signoff:
+	@$(MAKE) --no-print-directory -j 4 gds views
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(PHYS_LOGS)
 	@failed=0; \
+	( own=0; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || own=$$((own + 1)); \
+	  done; \
+	  exit $$own ) > $(OWN_LOG) 2>&1 & own_pid=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
-	done; \
+	wait $$own_pid || failed=$$((failed + $$?)); \
+	cat $(OWN_LOG); \
+	$(MAKE) --no-print-directory check-current || failed=$$((failed + 1)); \
 	echo "sign-off and own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 

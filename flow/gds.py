@@ -1,7 +1,10 @@
+import array
 import glob
 import os
 import re
 import sys
+import tempfile
+import time
 
 import pya
 
@@ -184,12 +187,11 @@ def drawn(number, skipped):
     return shapes
 
 
-def add_fill(name, number, boxes, keepout):
+def add_fill(passes, boxes, keepout):
     boxes.merged_semantics = False
     keepout.merged_semantics = False
     kept = boxes.not_interacting(keepout)
-    top.shapes(layout.layer(number, 22)).insert(kept)
-    print(f"{name} fill {kept.count()} boxes, {100 * kept.area() / die.area():.1f}% of the die")
+    passes.append(kept)
     return kept
 
 
@@ -197,13 +199,18 @@ cell_names = {kind: [] for kind in outlines}
 for name in masters:
     cell_names[kind_of(name)].append(name)
 
-device_keepout = outside.dup()
-for region in outlines.values():
-    device_keepout += region.sized(um(1.1))
-# Activ squares with a GatPoly bar in the gap beside each
-add_fill("Activ", 1, grid(um(3.6), um(3.6), um(5.1), um(5.0)), device_keepout)
-gatpoly = grid(um(0.7), um(3.6), um(5.1), um(5.0)).moved(um(4.0), 0)
-add_fill("GatPoly", 5, gatpoly, device_keepout)
+
+def fill_devices():
+    device_keepout = outside.dup()
+    for region in outlines.values():
+        device_keepout += region.sized(um(1.1))
+    # Activ squares with a GatPoly bar in the gap beside each
+    activ = []
+    add_fill(activ, grid(um(3.6), um(3.6), um(5.1), um(5.0)), device_keepout)
+    gatpoly = []
+    add_fill(gatpoly, grid(um(0.7), um(3.6), um(5.1), um(5.0)).moved(um(4.0), 0), device_keepout)
+    return [("Activ", 1, activ), ("GatPoly", 5, gatpoly)]
+
 
 # layer, GDS number, cells kept clear, and passes of box width, height, space
 # to fill and space to drawn metal
@@ -234,10 +241,13 @@ metals = [
     ("TopMetal1", 126, ["pad", "iofiller"], [(10.0, 5.0, 3.0, 4.9)]),
     ("TopMetal2", 134, ["pad", "iofiller"], [(5.0, 10.0, 3.0, 4.9)]),
 ]
-for name, number, blocked, passes in metals:
+
+
+def fill_metal(name, number, blocked, passes):
     shapes = drawn(number, [masters[cell].cell_index() for kind in blocked for cell in cell_names[kind]])
     filled = pya.Region()
     filled.merged_semantics = False
+    kept = []
     for width, height, fill_space, drawn_space, *offset in passes:
         shift_x, shift_y = (um(offset[0]), um(offset[1])) if offset else (0, 0)
         keepout = outside + shapes.sized(um(drawn_space)) + filled.sized(um(fill_space))
@@ -247,7 +257,83 @@ for name, number, blocked, passes in metals:
             boxes = grid(um(width), um(height), um(width + fill_space), row_height, row_origin + (row_height - um(height)) // 2)
         else:
             boxes = grid(um(width), um(height), um(width + fill_space), um(height + fill_space), shift_y, shift_x)
-        filled += add_fill(name, number, boxes, keepout)
+        filled += add_fill(kept, boxes, keepout)
+    return [(name, number, kept)]
+
+
+# one process a layer
+# The layers are independent, so each is filled in a forked copy of the
+# layout, which writes its boxes in order to a file of its own. The parent
+# makes the layers and inserts the boxes in the order of a serial fill, so the
+# GDS is the same as that of one process (run r22's, compared record by
+# record). The serial fill took 47 minutes, Metal2's passes alone 35.
+for number in (1, 5):
+    layout.layer(number, 22)
+for name, number, *_ in metals:
+    for datatype in (0, 2, 23, 22):
+        layout.layer(number, datatype)
+jobs = [fill_devices] + [lambda metal=metal: fill_metal(*metal) for metal in metals]
+scratch = tempfile.mkdtemp(prefix="fill_", dir=build_dir)
+limit = max(1, int(os.environ.get("FLOW_THREADS", "1")))
+running = {}
+failed = []
+started = time.time()
+for index, job in enumerate(jobs):
+    while len(running) >= limit:
+        pid, status = os.wait()
+        if status:
+            failed.append(running[pid])
+        del running[pid]
+    pid = os.fork()
+    if pid == 0:
+        status = 1
+        try:
+            with open(os.path.join(scratch, f"{index}.bin"), "wb") as handle:
+                for name, number, passes in job():
+                    handle.write(f"{name} {number} {len(passes)}\n".encode())
+                    for kept in passes:
+                        corners = array.array("i")
+                        for polygon in kept.each():
+                            if not polygon.is_box():
+                                raise ValueError(f"{name} fill shape is not a box")
+                            box = polygon.bbox()
+                            corners.extend((box.left, box.bottom, box.right, box.top))
+                        handle.write(f"{len(corners)}\n".encode())
+                        corners.tofile(handle)
+            status = 0
+        except Exception as error:
+            print(f"ERROR fill job {index}: {error}", flush=True)
+        finally:
+            os._exit(status)
+    running[pid] = index
+while running:
+    pid, status = os.wait()
+    if status:
+        failed.append(running[pid])
+    del running[pid]
+if failed:
+    sys.exit(f"ERROR fill jobs {sorted(failed)} failed")
+
+for index in range(len(jobs)):
+    path = os.path.join(scratch, f"{index}.bin")
+    with open(path, "rb") as handle:
+        while True:
+            header = handle.readline().split()
+            if not header:
+                break
+            name, number, count = header[0].decode(), int(header[1]), int(header[2])
+            for _ in range(count):
+                corners = array.array("i")
+                corners.fromfile(handle, int(handle.readline()))
+                kept = pya.Region()
+                kept.merged_semantics = False
+                for offset in range(0, len(corners), 4):
+                    kept.insert(pya.Box(*corners[offset:offset + 4]))
+                top.shapes(layout.layer(number, 22)).insert(kept)
+                print(f"{name} fill {kept.count()} boxes, {100 * kept.area() / die.area():.1f}% of the die")
+    os.remove(path)
+os.rmdir(scratch)
+print(f"fill in {len(jobs)} processes, {time.time() - started:.0f} s")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

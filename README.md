@@ -196,8 +196,10 @@ check on the placed database, and the floorplan check. It ends with a line of th
 Stages can be run one at a time with `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global-route`, `make route`, `make eco` (repair on the routed database; `make final` takes
 its result), `make final`, `make gds` and `make views`. `make signoff`
-rebuilds the chip to GDS and the views, runs the sign-off command and then the project's own
-checks: `scan-shift`, `four-state`, `check-layout`, `check-current` and `grid-ir`. Each own check
+rebuilds the chip to GDS and the views (the GDS and the three corners' views side by side), and
+runs the sign-off command with the project's own checks beside it: `scan-shift`, `four-state`,
+`check-layout` and `grid-ir`, whose lines are printed after the command's verdict, then
+`check-current`, which reads the command's IR report. Each own check
 has a self-test target (for example `make scan-shift-selftest`) that passes only when the check
 fails on a broken copy of its input. Own checks read the databases as they stand and never
 rebuild them. A stage is
