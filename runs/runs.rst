@@ -217,6 +217,15 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: clean with the extra rules
      - 1,193,318
      - release 1.1: SIGNOFF OPEN, only the top-layer row open; every own check passes; release runs SIGNOFF FAIL on rtl and the top-layer row, then on the top-layer row alone; 41 hand-off files
+   * - r23 (``r23_one_invocation.rst``)
+     - fresh clone of dad14e2, ``make signoff``: GDS and views, sign-off run with the own checks beside it; stopped during drc
+     - +0.803
+     - 0
+     - +0.039
+     - 0
+     - 0 router markers; deck: not ended
+     - 1,193,318
+     - databases byte-identical to r22's, GDS equal record by record; forked fill 39 minutes against 49; flow 176 minutes; every check that ended passed (top-layer row open); own checks beside the command passed; stopped at the end of the session during lvs and drc, no verdict
 
 ``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22; later
 runs are compared with it.

@@ -110,6 +110,16 @@ commits after 458ac4b add only run records, document text and the layout picture
 final database of r21, byte-identical to r22's and to the picture that `make image` drew in r22's
 build.
 
+Commit dad14e2 shortens the whole run without changing the chip. The fill of each layer is
+computed in a forked process and inserted in the order of a serial fill, the GDS and the views are
+built side by side, and `make signoff` runs the own checks beside the sign-off command. Run r23
+built dad14e2 in a fresh clone with an empty build folder. The chip was rebuilt in 176 minutes
+against r22's 185, every database byte-identical to r22's and the GDS equal to it record by record
+but for its time stamps. Its sign-off command passed every check that ended, with the top-layer
+row open, and `scan-shift`, `four-state`, `check-layout` and `grid-ir` passed beside it with r22's
+figures, but the end of the machine's work session stopped it during lvs and drc, so it printed no
+verdict and `check-current` did not run (record of r23).
+
 Closed in 1.1: cell area 1,193,318 um2 against a target of at most 1,215,600, power in
 the sign-off window 119.24 mW by the Liberty against 134.4, clock network power 24.28 mW against
 at most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.039 ns at the fast
@@ -118,7 +128,9 @@ both corners, and 1,322 tie cells against at most 1,500 (r22). With the macros a
 power, the own grid check passed in every window (r22, 1.366% VDD drop in the symbol-2 burst).
 
 Open in 1.1: the routing check's top-layer row stays open, a fault of the command for which `make
-check-layout` stands in. The rtl check gave two results on one build (record of r22). Four of the
+check-layout` stands in. No `make signoff` from an empty build has yet ended inside one work
+session of the machine with every own check passing in it (records of r22 and r23). The rtl check
+gave two results on one build (record of r22). Four of the
 eleven SRAM clock offsets lie further from their 1.5 ns aim than in release 1.0, within the
 balancing tolerance. Every power, IR and current-density figure
 rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
