@@ -63,9 +63,10 @@ The sign-off command printed, up to the stop (the top-layer row shortened, the n
 Every check that ended passed, with the routing check's top-layer row open as in r22 and every
 earlier run (a fault of the command, kept in ``signoff/pending``). The rtl check passed, as in
 r22's sign-off run. lvs (Magic's extraction) and drc were still running when the run was stopped
-at 19:50, at the end of the work session's landing window: drc had ended its main, density and
-wells decks and four of the six extra-rule decks, and its first extra-rule deck, the one that took
-2.6 hours on one thread in r22, had run for 45 minutes. So the command printed no verdict,
+at 19:50, at the end of the work session's landing window: drc had ended its back-end and density
+decks and two of the six extra-rule decks, with the wells deck and three extra-rule decks running
+and the front-end deck and one extra-rule deck still to run. Its first extra-rule deck, the one
+that took 2.6 hours on one thread in r22, had run for 45 minutes. So the command printed no verdict,
 ``check-current`` (which follows the command) did not run, and ``runs/signoff.csv`` stays r22's.
 
 Own checks
