@@ -28,7 +28,7 @@ SDC_FILES := $(SDC_FILE) constraints/common.sdc
 PLACED := $(BUILD_DIR)/3_5_place_repaired.odb
 
 .PHONY: all synth floorplan place check check-place check-floorplan early ci \
-  ci-function ci-place ci-early ci-floorplan cts global-route route eco final gds views \
+  ci-function ci-place ci-early ci-floorplan drc-extra cts global-route route eco final gds views \
   netlist scan-shift four-state scan-shift-selftest four-state-selftest \
   check-layout check-current grid-ir activity check-layout-selftest check-current-selftest \
   grid-ir-selftest signoff image paths density cells handoff clean FORCE
@@ -450,8 +450,8 @@ image: $(BUILD_DIR)/final.odb
 # whole sign-off
 # The command and the project's own checks all run, and the target fails if
 # any of them failed. SIGNOFF OPEN counts as a pass of the command.
-# The own checks run beside the command, whose last two hours are one
-# single-threaded drc deck, and their lines are shown after its verdict.
+# The own checks run beside the command, and their lines are shown after its
+# verdict.
 # check-current reads the command's IR report, so it runs last.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
@@ -473,6 +473,17 @@ signoff:
 	$(MAKE) --no-print-directory check-current || failed=$$((failed + 1)); \
 	echo "sign-off and own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# the kit's extra drc rules
+# The whole run leaves them out (see the sign-off configuration). This runs
+# drc alone with them, from a copy of the configuration that turns them on.
+EXTRA_OUT := build/signoff/drc_extra
+
+drc-extra: gds
+	@mkdir -p $(EXTRA_OUT)_config
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(DESIGN).toml > $(EXTRA_OUT)_config/$(DESIGN).toml
+	grep -q '^extra_rules = true' $(EXTRA_OUT)_config/$(DESIGN).toml
+	$(SIGNOFF) run $(EXTRA_OUT)_config/$(DESIGN).toml -j $(FLOW_THREADS) --only drc --out $(EXTRA_OUT)
 
 # continuous integration
 # Steps run in order and stop at the first failure. A step that did not run

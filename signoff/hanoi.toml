@@ -10,6 +10,12 @@ synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# The kit's extra rules are left out of the whole run, as at a release of
+# over 10,000 cells, because their largest deck runs single-threaded for
+# about 2.6 hours on this die. make drc-extra runs them on their own.
+[decks]
+extra_rules = false
+
 # pad cells
 [[corner]]
 name = "slow_1p08V_125C"
