@@ -450,8 +450,9 @@ image: $(BUILD_DIR)/final.odb
 # whole sign-off
 # The command and the project's own checks all run, and the target fails if
 # any of them failed. SIGNOFF OPEN counts as a pass of the command.
-# The own checks run beside the command, and their lines are shown after its
-# verdict.
+# The own checks run beside the GDS stage and the views, and the command runs
+# after them on an otherwise idle machine. Its rtl check failed twice with the
+# own checks beside it, on builds on which it passed alone (runs r22 and r24).
 # check-current reads the command's IR report, so it runs last.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
@@ -459,7 +460,7 @@ OWN_CHECKS := scan-shift four-state check-layout grid-ir
 OWN_LOG := $(PHYS_LOGS)/own_checks.log
 
 signoff:
-	@$(MAKE) --no-print-directory -j 4 gds views
+	@$(MAKE) --no-print-directory final
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(PHYS_LOGS)
 	@failed=0; \
 	( own=0; \
@@ -467,10 +468,15 @@ signoff:
 	    $(MAKE) --no-print-directory $$check || own=$$((own + 1)); \
 	  done; \
 	  exit $$own ) > $(OWN_LOG) 2>&1 & own_pid=$$!; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
-	wait $$own_pid || failed=$$((failed + $$?)); \
+	$(MAKE) --no-print-directory -j 4 gds views; built=$$?; \
+	wait $$own_pid || failed=$$?; \
 	cat $(OWN_LOG); \
-	$(MAKE) --no-print-directory check-current || failed=$$((failed + 1)); \
+	if [ $$built -ne 0 ]; then \
+	  echo "FAIL the GDS or the views were not built"; failed=$$((failed + 1)); \
+	else \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory check-current || failed=$$((failed + 1)); \
+	fi; \
 	echo "sign-off and own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
