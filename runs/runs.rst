@@ -226,6 +226,15 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: not ended
      - 1,193,318
      - databases byte-identical to r22's, GDS equal record by record; forked fill 39 minutes against 49; flow 176 minutes; every check that ended passed (top-layer row open); own checks beside the command passed; stopped at the end of the session during lvs and drc, no verdict
+   * - r24 (``r24_release_1_1.rst``)
+     - fresh clone of e9a8912, ``make signoff``: GDS and views, whole sign-off run without the extra drc rules, own checks beside it; release run; hand-off set
+     - +0.803
+     - 0
+     - +0.039
+     - 0
+     - 0 router markers; deck: clean (main and density); extra rules clean on r23's equal GDS
+     - 1,193,318
+     - databases byte-identical to r22's; flow 172 minutes, whole invocation 4 hours 10 minutes; SIGNOFF FAIL on the rtl check (as in r22's first release run), top-layer row open; every own check passes; release run SIGNOFF FAIL on the top-layer row alone, rtl passing; 41 hand-off files
 
 ``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22; later
 runs are compared with it.

@@ -12,50 +12,50 @@ The chip is one flat level, `hanoi`, with its pad ring, about 60,000 standard ce
 
 <img src="doc/images/hanoi_route.png" alt="Routed chip" width="420">
 
-The picture shows the routed chip of run r22 (release 1.1): the signal wires on Metal2 to Metal5
+The picture shows the routed chip of run r24 (release 1.1): the signal wires on Metal2 to Metal5
 over the symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros
 of slices 0 to 2 and the pad ring, with the grid and fill left out.
 
 ## Targets and results
 
 The design is not signed off: one item of the sign-off command stays open as a fault of the
-command. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later RTL changes
+command, and its rtl check has failed in two of seven runs on the same netlist. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later RTL changes
 need a reason from a report, a review or a failing test. The outline was fixed at RTL freeze for a
 utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it, so
 utilization falls with the cell area.
 
-The figures come from run r22, `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 458ac4b with `build/` empty (record of r22). The sign-off command ended SIGNOFF
-OPEN with the routing check's top-layer row alone open, and `runs/signoff.csv` is its. Of the own
-checks, `scan-shift`, `four-state` and `check-layout` passed in that invocation, which the end of
-the machine's work session then stopped; `check-current` and `grid-ir` passed in a second
-invocation on the same clone and build. Power, IR and current density are given with the SRAMs at
-their counted power (section Releases). The runs are recorded in `runs/`.
+The figures come from run r24, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+e9a8912 with `build/` empty (record of r24). Every own check passed in that invocation. The
+sign-off command ended SIGNOFF FAIL on its rtl check, which passed on the same final netlist and
+RTL in runs r22 and r23, with the routing check's top-layer row open as in every run; every other
+check passed, and `runs/signoff.csv`, which it wrote again, is unchanged from r22's. Power, IR and
+current density are given with the SRAMs at their counted power (section Releases). The runs are
+recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r22) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r22) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r22) |
-| Bench runs on RTL | all pass | 17 of 17 items (r22) | `bench` |
-| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r22) | `gatesim` |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r22) | `mutants` |
-| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r22); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal with `scan_en` at 0 (r22); the rtl check of r22's first release run failed on the same netlist, its second passed (record of r22) | `equiv`, `rtl` |
-| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r22) | `placement`, `goals` |
-| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,318 um2 of cells and 2,240,674 um2 of macros (r22) | `placement`, `make cells` |
-| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.039 ns, shift +0.900 and +0.039 ns, bist +0.803 and +0.039 ns (r22) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20); pass (r22) | `clocks` |
-| Clock pin slew | 150 ps at the typical corner | pass (r22) | `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r22) | `electrical` |
-| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.24 mW by the Liberty, 136.34 mW with the counted SRAM power; clock network 24.28 mW (r22, estimates) | `power` |
-| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r22, estimate) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r22, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r22, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r22) | `make scan-shift` |
-| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r22) | `make four-state` |
-| LVS | clean | clean, 26 of 26 items (r22) | `lvs` |
-| DRC | clean | 0 violations of the main, extra and density decks (r22) | `drc` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r24) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r24) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r24) |
+| Bench runs on RTL | all pass | 17 of 17 items (r24) | `bench` |
+| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r24) | `gatesim` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r24) | `mutants` |
+| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r24); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
+| Final netlist against synthesis and RTL | equal | equal to synthesis (r24); equal to the RTL with `scan_en` at 0 in r22, r23, r24's release run and two more runs on r22's build, but the rtl check failed in r24 and in r22's first release run on the same netlist (record of r24) | `equiv`, `rtl` |
+| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r24) | `placement`, `goals` |
+| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,318 um2 of cells and 2,240,674 um2 of macros (r24) | `placement`, `make cells` |
+| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.039 ns, shift +0.900 and +0.039 ns, bist +0.803 and +0.039 ns (r24) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20); pass (r24) | `clocks` |
+| Clock pin slew | 150 ps at the typical corner | pass (r24) | `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r24) | `electrical` |
+| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.24 mW by the Liberty, 136.34 mW with the counted SRAM power; clock network 24.28 mW (r24, estimates) | `power` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r24, estimate) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r24, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r24, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r24) | `make scan-shift` |
+| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r24) | `make four-state` |
+| LVS | clean | clean, 26 of 26 items (r24) | `lvs` |
+| DRC | clean | 0 violations of the main and density decks (r24); 0 of the extra rules on r23's GDS, equal to r24's record by record (`make drc-extra`) | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. Open items stand in `signoff/pending`, each with its figure. The
@@ -74,7 +74,7 @@ Each release is named by its commit. The figures of a release are those of its r
 | --- | --- | --- | --- | --- |
 | 1.0 | a81e79a (design files of fdb6258) | r16, r17, r18 | SIGNOFF OPEN in r16 and r18 with the top-layer row open; SIGNOFF FAIL at the release bars in r17 on that row alone | setup +0.438 ns, hold +0.031 ns, 134.4 mW in the sign-off window (39.6 mW clock), cell area 1,279,593 um2, utilization 53.74%, IR 0.902% VDD, current density 50.7% |
 | 1.1, first build | cf82939 | r20 | SIGNOFF OPEN with the top-layer row open; own grid check over its IR bar in the symbol-2 burst with the counted SRAM power; SIGNOFF FAIL at the release bars on that row alone; replaced by 458ac4b | setup +0.803 ns, hold +0.043 ns, 119.2 mW in the sign-off window by the Liberty (136.3 mW counted, 24.27 mW clock), cell area 1,193,220 um2, utilization 52.42%, IR 0.92% VDD, current density 55.0% |
-| 1.1 | 458ac4b (design files of 3aaff2e) | r21, r22 | SIGNOFF OPEN in r22 with the top-layer row open and every own check passing; release runs SIGNOFF FAIL on the rtl check and that row, then on that row alone | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst, current density 20.4% |
+| 1.1 | e9a8912 (design files of 3aaff2e) | r21, r22, r24 | SIGNOFF OPEN in r22 with the top-layer row open and every own check passing; SIGNOFF FAIL in r24 on the rtl check, with every own check passing; release runs SIGNOFF FAIL on the top-layer row alone (r22's second, r24's), once also on the rtl check (r22's first) | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst, current density 20.4% |
 
 Release 1.0 was built in r16 from a clean checkout of 5fb54d1, whose design files equal those of
 fdb6258. Run r18 ran the README's commands in a fresh clone of fdb6258 with the flow stages kept
@@ -120,24 +120,39 @@ row open, and `scan-shift`, `four-state`, `check-layout` and `grid-ir` passed be
 figures, but the end of the machine's work session stopped it during lvs and drc, so it printed no
 verdict and `check-current` did not run (record of r23).
 
+Commit e9a8912 leaves the kit's extra drc rules out of the whole run, as the command does at a
+release of over 10,000 cells, and adds `make drc-extra` to run them alone; they passed on r23's
+GDS in 3.1 hours. Run r24 built e9a8912 in a fresh clone with an empty build folder, and one `make
+signoff` ended in 4 hours 10 minutes. Every database was byte-identical to r22's, and every own
+check passed in the invocation with r22's figures. The sign-off command ended SIGNOFF FAIL on its
+rtl check alone, beside the top-layer row, with the same items and counts as in r22's first
+release run; the check has passed on the same netlist and RTL in five other runs. The release run on r24's
+build, with nothing beside it, passed every check but the top-layer row, the rtl check included.
+`make handoff` on r24's build gave the 41 files of the 1.1 hand-off set, and `make image` drew the
+picture above, byte for byte equal to r22's (record of r24). Commit f34373c, after the run, makes
+`make signoff` run the own checks beside the GDS stage and the sign-off command after them, alone,
+because both failures of the rtl check came with the own checks beside it. It changes only the
+Makefile, and no whole run of it has been made.
+
 Closed in 1.1: cell area 1,193,318 um2 against a target of at most 1,215,600, power in
 the sign-off window 119.24 mW by the Liberty against 134.4, clock network power 24.28 mW against
 at most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.039 ns at the fast
 corner against release 1.0's +0.031, a spread within every clock branch below release 1.0's at
-both corners, and 1,322 tie cells against at most 1,500 (r22). With the macros at their counted
-power, the own grid check passed in every window (r22, 1.366% VDD drop in the symbol-2 burst).
+both corners, and 1,322 tie cells against at most 1,500 (r22 and r24). With the macros at their counted
+power, the own grid check passed in every window (r24, 1.366% VDD drop in the symbol-2 burst).
 
 Open in 1.1: the routing check's top-layer row stays open, a fault of the command for which `make
-check-layout` stands in. No `make signoff` from an empty build has yet ended inside one work
-session of the machine with every own check passing in it (records of r22 and r23). The rtl check
-gave two results on one build (record of r22). Four of the
+check-layout` stands in. No `make signoff` from an empty build has yet ended SIGNOFF OPEN with
+every own check passing in the same invocation: r22's needed a second invocation for two own
+checks, and r24's rtl check failed. The rtl check gave two results on the same netlist and RTL,
+failing in two of seven runs (record of r24). Four of the
 eleven SRAM clock offsets lie further from their 1.5 ns aim than in release 1.0, within the
 balancing tolerance. Every power, IR and current-density figure
 rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
 
 ## Known weaknesses
 
-- Mutant 113 survives the mutant check (r17, r20 and r22): `u_core.u_detect.in_valid` held at 1 as the enable
+- Mutant 113 survives the mutant check (r17, r20, r22 and r24): `u_core.u_detect.in_valid` held at 1 as the enable
   of the detector's noise sum (`rtl/hanoi_detect.sv`, line 219). A reading of the RTL, not a proof,
   finds that it changes no port in any state reached from reset under the rules of the interface.
   The mutant lets `noise_sum`, `noise_carry` and `channel_sat` load in cycles where `in_valid` is 0.
@@ -171,12 +186,13 @@ rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesse
   and of the slice 1 branch at 0.42 ns at the slow corner (r22), and the SRAM clock offsets of
   slice 0, slice 1 and symbol buffers 2 and 3 lie further from the 1.5 ns aim than in r16, each
   within the 0.1 ns tolerance of the balancing.
-- The sign-off rtl check gave two results on r22's build with the same final netlist and RTL: it
-  failed in the first release run, pairing 8,228 registers with the RTL's where the other runs
-  paired 9,261, and passed in the sign-off run, in a run of the check alone and in the second
-  release run. The cause was not found; the failing run's check ran beside the own checks' window
-  simulation and grid analysis. Its notes named 1,090 registers of the RTL and 803 of the netlist
-  without a partner, where the passing runs printed no such note.
+- The sign-off rtl check gave two results on the same final netlist and RTL: it failed in r24's
+  sign-off run and in r22's first release run, pairing 8,228 registers with the RTL's where the
+  other runs paired 9,261, and passed in five runs (r22's sign-off run, a run of the check alone,
+  r22's second release run, r23 and r24's release run). The cause was not found. Both failing
+  runs had the own checks' window simulation and grid analysis beside the command, and ended the
+  rtl check while the mutant check was still running. Their notes named 1,090 registers of the RTL
+  and 803 of the netlist without a partner.
 - The Booth partial-product code is written twice, in the accumulator and in the FFT
   multiplier; with the RTL frozen it stays so.
 - Verilator applies an asynchronous reset only on its falling edge. The bench therefore drops
@@ -207,11 +223,13 @@ check on the placed database, and the floorplan check. It ends with a line of th
 
 Stages can be run one at a time with `make synth`, `make floorplan`, `make place`, `make cts`,
 `make global-route`, `make route`, `make eco` (repair on the routed database; `make final` takes
-its result), `make final`, `make gds` and `make views`. `make signoff`
-rebuilds the chip to GDS and the views (the GDS and the three corners' views side by side), and
-runs the sign-off command with the project's own checks beside it: `scan-shift`, `four-state`,
-`check-layout` and `grid-ir`, whose lines are printed after the command's verdict, then
-`check-current`, which reads the command's IR report. Each own check
+its result), `make final`, `make gds` and `make views`. `make signoff` rebuilds the chip to the
+final database, then builds the GDS and the three corners' views side by side with the project's
+own checks beside them (`scan-shift`, `four-state`, `check-layout` and `grid-ir`), then runs the
+sign-off command alone and last `check-current`, which reads the command's IR report. The whole
+run takes about five hours from an empty build. The sign-off configuration leaves the kit's extra
+drc rules out, as the command does at a release of over 10,000 cells, because their largest deck
+runs for about 2.6 hours on one thread; `make drc-extra` runs drc with them on its own. Each own check
 has a self-test target (for example `make scan-shift-selftest`) that passes only when the check
 fails on a broken copy of its input. Own checks read the databases as they stand and never
 rebuild them. A stage is
