@@ -235,6 +235,15 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: clean (main and density); extra rules clean on r23's equal GDS
      - 1,193,318
      - databases byte-identical to r22's; flow 172 minutes, whole invocation 4 hours 10 minutes; SIGNOFF FAIL on the rtl check (as in r22's first release run), top-layer row open; every own check passes; release run SIGNOFF FAIL on the top-layer row alone, rtl passing; 41 hand-off files
+   * - r25 (``r25_release_1_1.rst``)
+     - fresh clone of 23d1b8f, ``make signoff``: own checks beside the GDS stage and views, the sign-off command alone after them; release run; hand-off set
+     - +0.803
+     - 0
+     - +0.039
+     - 0
+     - 0 router markers; deck: clean (main and density); extra rules clean on r23's equal GDS
+     - 1,193,318
+     - databases byte-identical to r22's and r24's; flow 136 minutes, whole invocation 4 hours 23 minutes; SIGNOFF OPEN with the top-layer row alone open, rtl passing, and every own check passing in the same invocation (0 failed); release run SIGNOFF FAIL on the top-layer row alone, rtl passing; 41 hand-off files
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22; later
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22 and written again, unchanged, in r24 and r25; later
 runs are compared with it.

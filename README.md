@@ -12,56 +12,57 @@ The chip is one flat level, `hanoi`, with its pad ring, about 60,000 standard ce
 
 <img src="doc/images/hanoi_route.png" alt="Routed chip" width="420">
 
-The picture shows the routed chip of run r24 (release 1.1): the signal wires on Metal2 to Metal5
+The picture shows the routed chip of run r25 (release 1.1): the signal wires on Metal2 to Metal5
 over the symbol-buffer macros and the FFT delay line in the west column, the six accumulator macros
 of slices 0 to 2 and the pad ring, with the grid and fill left out.
 
 ## Targets and results
 
 The design is not signed off: one item of the sign-off command stays open as a fault of the
-command, and its rtl check has failed in two of seven runs on the same netlist. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later RTL changes
+command, and its rtl check has failed in two of nine runs on the same netlist, each time with other
+work beside the command. The RTL is frozen at commit 43e51f8 (the last change to `rtl/`), and later RTL changes
 need a reason from a report, a review or a failing test. The outline was fixed at RTL freeze for a
 utilization of 53%: a 3,280 um square die and a 2,560 um core. Release 1.1 keeps it, so
 utilization falls with the cell area.
 
-The figures come from run r24, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-e9a8912 with `build/` empty (record of r24). Every own check passed in that invocation. The
-sign-off command ended SIGNOFF FAIL on its rtl check, which passed on the same final netlist and
-RTL in runs r22 and r23, with the routing check's top-layer row open as in every run; every other
-check passed, and `runs/signoff.csv`, which it wrote again, is unchanged from r22's. Power, IR and
+The figures come from run r25, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+23d1b8f with `build/` empty (record of r25). The sign-off command ended SIGNOFF OPEN with the
+routing check's top-layer row open as in every run and every other check passing, every own check
+passed in the same invocation, and `runs/signoff.csv`, which it wrote again, is unchanged from
+r22's. Power, IR and
 current density are given with the SRAMs at their counted power (section Releases). The runs are
 recorded in `runs/`.
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r24) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r24) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r24) |
-| Bench runs on RTL | all pass | 17 of 17 items (r24) | `bench` |
-| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r24) | `gatesim` |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r24) | `mutants` |
-| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r24); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal to synthesis (r24); equal to the RTL with `scan_en` at 0 in r22, r23, r24's release run and two more runs on r22's build, but the rtl check failed in r24 and in r22's first release run on the same netlist (record of r24) | `equiv`, `rtl` |
-| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r24) | `placement`, `goals` |
-| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,318 um2 of cells and 2,240,674 um2 of macros (r24) | `placement`, `make cells` |
-| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.039 ns, shift +0.900 and +0.039 ns, bist +0.803 and +0.039 ns (r24) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20); pass (r24) | `clocks` |
-| Clock pin slew | 150 ps at the typical corner | pass (r24) | `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r24) | `electrical` |
-| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.24 mW by the Liberty, 136.34 mW with the counted SRAM power; clock network 24.28 mW (r24, estimates) | `power` |
-| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r24, estimate) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r24, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r24, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r24) | `make scan-shift` |
-| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r24) | `make four-state` |
-| LVS | clean | clean, 26 of 26 items (r24) | `lvs` |
-| DRC | clean | 0 violations of the main and density decks (r24); 0 of the extra rules on r23's GDS, equal to r24's record by record (`make drc-extra`) | `drc` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r25) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r25) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r25) |
+| Bench runs on RTL | all pass | 17 of 17 items (r25) | `bench` |
+| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r25) | `gatesim` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r25) | `mutants` |
+| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r25); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
+| Final netlist against synthesis and RTL | equal | equal to synthesis (r25); equal to the RTL with `scan_en` at 0 in r25's sign-off and release runs and in five runs before them, but the rtl check failed in r24 and in r22's first release run on the same netlist (record of r25) | `equiv`, `rtl` |
+| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r25) | `placement`, `goals` |
+| Utilization, cells and macros over the core | 53% routed | 52.42%: 1,193,318 um2 of cells and 2,240,674 um2 of macros (r25) | `placement`, `make cells` |
+| Setup at the slow corner, hold at the fast corner | no negative slack | func +0.803 and +0.039 ns, shift +0.900 and +0.039 ns, bist +0.803 and +0.039 ns (r25) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 0.972 ns (r20); pass (r25) | `clocks` |
+| Clock pin slew | 150 ps at the typical corner | pass (r25) | `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r25) | `electrical` |
+| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 119.24 mW by the Liberty, 136.34 mW with the counted SRAM power; clock network 24.28 mW (r25, estimates) | `power` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.695% (8.34 mV), VSS 0.733% (8.79 mV), at 136.34 mW (r25, estimate) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.366% (16.40 mV), VSS 1.160%, current density 32.5%, at 143.1 mW; idle and BIST phases pass, worst 0.887% (r25, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 20.4%, a Metal1 VDD rail at (2903, 1414) um (r25, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r25) | `make scan-shift` |
+| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r25) | `make four-state` |
+| LVS | clean | clean, 26 of 26 items (r25) | `lvs` |
+| DRC | clean | 0 violations of the main and density decks (r25); 0 of the extra rules on r23's GDS, equal to r25's record by record (`make drc-extra`) | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. Open items stand in `signoff/pending`, each with its figure. The
 sign-off routing check counts the pad cells' own bond-pad pins on TopMetal2 as signal nets above
 Metal5. That row is a fault of the command, and `make check-layout`, which finds every signal
-wire on Metal1 to Metal5, stands in (pass on r22).
+wire on Metal1 to Metal5, stands in (pass on r25).
 
 The worst paths of every mode at the slow and fast corners, with their clock latencies and cell
 and wire delays, are in the records of runs r16, r20 and r22 (`make paths`).
@@ -74,7 +75,7 @@ Each release is named by its commit. The figures of a release are those of its r
 | --- | --- | --- | --- | --- |
 | 1.0 | a81e79a (design files of fdb6258) | r16, r17, r18 | SIGNOFF OPEN in r16 and r18 with the top-layer row open; SIGNOFF FAIL at the release bars in r17 on that row alone | setup +0.438 ns, hold +0.031 ns, 134.4 mW in the sign-off window (39.6 mW clock), cell area 1,279,593 um2, utilization 53.74%, IR 0.902% VDD, current density 50.7% |
 | 1.1, first build | cf82939 | r20 | SIGNOFF OPEN with the top-layer row open; own grid check over its IR bar in the symbol-2 burst with the counted SRAM power; SIGNOFF FAIL at the release bars on that row alone; replaced by 458ac4b | setup +0.803 ns, hold +0.043 ns, 119.2 mW in the sign-off window by the Liberty (136.3 mW counted, 24.27 mW clock), cell area 1,193,220 um2, utilization 52.42%, IR 0.92% VDD, current density 55.0% |
-| 1.1 | e9a8912 (design files of 3aaff2e) | r21, r22, r24 | SIGNOFF OPEN in r22 with the top-layer row open and every own check passing; SIGNOFF FAIL in r24 on the rtl check, with every own check passing; release runs SIGNOFF FAIL on the top-layer row alone (r22's second, r24's), once also on the rtl check (r22's first) | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst, current density 20.4% |
+| 1.1 | 23d1b8f (design files of 3aaff2e) | r21, r22, r24, r25 | SIGNOFF OPEN in r25 with the top-layer row alone open and every own check passing in the same invocation, and in r22, whose own checks needed a second invocation; SIGNOFF FAIL in r24 on the rtl check; release runs SIGNOFF FAIL on the top-layer row alone (r22's second, r24's, r25's), once also on the rtl check (r22's first) | setup +0.803 ns, hold +0.039 ns, 119.24 mW in the sign-off window by the Liberty (136.34 mW counted, 24.28 mW clock), cell area 1,193,318 um2, utilization 52.42%, IR 0.695% VDD, own grid check 1.366% VDD in the symbol-2 burst, current density 20.4% |
 
 Release 1.0 was built in r16 from a clean checkout of 5fb54d1, whose design files equal those of
 fdb6258. Run r18 ran the README's commands in a fresh clone of fdb6258 with the flow stages kept
@@ -83,7 +84,7 @@ release run r17 (`signoff run --release` on r16's databases, at commit c661e13) 
 because the release bars allow no open item; its drc left out the kit's extra rules, as the
 command does at a release of over 10,000 cells.
 
-Release 1.1 is commit 458ac4b, on the RTL of release 1.0. Its flow shares the tie cells after
+Release 1.1 keeps the RTL of release 1.0. Its flow shares the tie cells after
 placement (9,424 tied pins on 1,322 cells against 9,424 cells), may size scan flops within their
 family and never uses `sg13g2_buf_1`, starts the clock tree's leaves at `sg13g2_buf_4` without
 dummy loads and trims each leaf to its branch, and repairs clock pins over the slew limit on the
@@ -132,27 +133,34 @@ build, with nothing beside it, passed every check but the top-layer row, the rtl
 picture above, byte for byte equal to r22's (record of r24). Commit f34373c, after the run, makes
 `make signoff` run the own checks beside the GDS stage and the sign-off command after them, alone,
 because both failures of the rtl check came with the own checks beside it. It changes only the
-Makefile, and no whole run of it has been made.
+Makefile.
+
+Release 1.1 is commit 23d1b8f, which holds f34373c and adds only records. Run r25 built it in a
+fresh clone with an empty build folder, and one `make signoff` ended in 4 hours 23 minutes with
+SIGNOFF OPEN, the top-layer row alone open, and every own check passing in the same invocation
+(`sign-off and own checks: 0 failed`). Every database was byte-identical to r22's and r24's, and
+the GDS equal to them record by record. The release run on r25's build, with nothing beside it, passed every check but the top-layer row, the rtl check included, and so ended SIGNOFF FAIL, since the release bars allow no open item. `make handoff` on r25's build gave the 41
+files of the 1.1 hand-off set, and `make image` drew the picture above (record of r25).
 
 Closed in 1.1: cell area 1,193,318 um2 against a target of at most 1,215,600, power in
 the sign-off window 119.24 mW by the Liberty against 134.4, clock network power 24.28 mW against
 at most 30, setup +0.803 ns in func and bist against at least +0.6, hold +0.039 ns at the fast
 corner against release 1.0's +0.031, a spread within every clock branch below release 1.0's at
-both corners, and 1,322 tie cells against at most 1,500 (r22 and r24). With the macros at their counted
-power, the own grid check passed in every window (r24, 1.366% VDD drop in the symbol-2 burst).
+both corners, and 1,322 tie cells against at most 1,500 (r22, r24 and r25). With the macros at their counted
+power, the own grid check passed in every window (r25, 1.366% VDD drop in the symbol-2 burst). One
+`make signoff` from an empty build ended SIGNOFF OPEN with every own check passing in the same
+invocation (r25).
 
 Open in 1.1: the routing check's top-layer row stays open, a fault of the command for which `make
-check-layout` stands in. No `make signoff` from an empty build has yet ended SIGNOFF OPEN with
-every own check passing in the same invocation: r22's needed a second invocation for two own
-checks, and r24's rtl check failed. The rtl check gave two results on the same netlist and RTL,
-failing in two of seven runs (record of r24). Four of the
+check-layout` stands in. The rtl check gave two results on the same netlist and RTL, failing in
+two of nine runs, both with other work beside the command (record of r25). Four of the
 eleven SRAM clock offsets lie further from their 1.5 ns aim than in release 1.0, within the
 balancing tolerance. Every power, IR and current-density figure
 rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesses follow.
 
 ## Known weaknesses
 
-- Mutant 113 survives the mutant check (r17, r20, r22 and r24): `u_core.u_detect.in_valid` held at 1 as the enable
+- Mutant 113 survives the mutant check (r17, r20, r22, r24 and r25): `u_core.u_detect.in_valid` held at 1 as the enable
   of the detector's noise sum (`rtl/hanoi_detect.sv`, line 219). A reading of the RTL, not a proof,
   finds that it changes no port in any state reached from reset under the rules of the interface.
   The mutant lets `noise_sum`, `noise_carry` and `channel_sat` load in cycles where `in_valid` is 0.
@@ -188,10 +196,11 @@ rests on the SRAMs' typical-only Liberty and is an estimate. The known weaknesse
   within the 0.1 ns tolerance of the balancing.
 - The sign-off rtl check gave two results on the same final netlist and RTL: it failed in r24's
   sign-off run and in r22's first release run, pairing 8,228 registers with the RTL's where the
-  other runs paired 9,261, and passed in five runs (r22's sign-off run, a run of the check alone,
-  r22's second release run, r23 and r24's release run). The cause was not found. Both failing
-  runs had the own checks' window simulation and grid analysis beside the command, and ended the
-  rtl check while the mutant check was still running. Their notes named 1,090 registers of the RTL
+  other runs paired 9,261, and passed in seven runs (r22's sign-off run, a run of the check alone,
+  r22's second release run, r23, r24's release run and r25's sign-off and release runs). The cause
+  was not found. Both failing runs had the own checks' window simulation and grid analysis beside
+  the command, and ended the rtl check while the mutant check was still running; no run with the
+  command alone has failed it. Their notes named 1,090 registers of the RTL
   and 803 of the netlist without a partner.
 - The Booth partial-product code is written twice, in the accumulator and in the FFT
   multiplier; with the RTL frozen it stays so.
