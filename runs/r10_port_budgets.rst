@@ -34,9 +34,8 @@ Changes against r08, each aimed at an open item of r08:
 Flow results: global route hold +0.050 ns (fast), setup +0.099 ns (slow); detailed routing 0
 markers in 20 minutes; ``make check-layout`` 53.36% (cells 1,254,683 um2).
 
-Sign-off: ``signoff run signoff/hanoi.toml -j 6 --record --only`` every check but drc, ``--out
-build/signoff/r10``, and ``--only drc`` in a run of its own (``--out build/signoff/r10_drc``).
-Failed or open:
+Sign-off ran every check but drc with ``--record`` (``signoff run signoff/hanoi.toml -j 6 --only``),
+and drc in a run of its own. Failed or open:
 
 - ``sdc``: the command judges the budgets of pad ports against the pin edge, so the budgets counted
   from the mean arrival read as ``[2.234, 112.2] ns against the pin edge`` for smp_data (minimum
@@ -47,10 +46,7 @@ Failed or open:
   (fast), 1 endpoint; setup +1.125 ns.
 - ``electrical``: 5 pins over capacitance at the slow corner, worst
   ``u_core.u_slice2.total_sat_reg/Q`` 336.5 fF against 300.
-- ``routing``: only the top-layer row on the pad-to-bond-pad nets.
-- Passed: lock, design, size, structure, bench, equiv, crossings, placement, antenna, coverage,
-  parasitics, grid, corners, constrained, exceptions, power, macros, gatesim, ir, rtl, mutants,
-  lvs, goals.
+- ``routing``: only the top-layer row on the pad-to-bond-pad nets. Every other check passed.
 - drc: the kit's density deck found one window left, Metal2 at 24.874% in (1600, 1200) to
   (2400, 2000) um against 25%; global densities pass (Metal2 36.78%, Metal3 48.12%).
 
@@ -78,8 +74,7 @@ their pins again (``hold pass 0: 13 delay cells`` to ``hold pass 4: 4 delay cell
 global route hold +0.044 ns (fast), setup +0.017 ns (slow); detailed routing 0 markers;
 ``make check-layout`` 53.73% (cells 1,279,190 um2).
 
-Sign-off, ``--only`` every check but drc with ``--record`` (``--out build/signoff/r11``), and drc
-in a run of its own (``--out build/signoff/r11_drc``):
+Sign-off ran every check but drc with ``--record``, and drc in a run of its own:
 
 - ``slack`` passed in every mode and corner (setup +0.352 ns, hold +0.028 ns); it reads as failed
   only because the hold row of ``signoff/pending`` had nothing left under it.
@@ -124,14 +119,10 @@ Sign-off, ``--only`` every check but drc with ``--record`` (``--out build/signof
 - ``electrical``: 7 pins over the slew limit at the slow corner (worst ``_099738_/B`` 2.806 ns
   against 2.507) and 2 over capacitance (worst ``u_core.u_slice2.total_sat_reg/Q`` 323.2 fF
   against 300).
-- ``routing``: only the top-layer row.
+- ``routing``: only the top-layer row. Every other check passed.
 - drc was not run on this GDS. The kit's density deck (``density.drc``, the same command line as
-  the drc check's, run by hand on ``final.gds``) found no window under its limit; Metal2 37.08% of
-  the die.
-
-- Passed besides: lock, design, size, structure, bench, equiv, crossings, placement, coverage,
-  antenna, grid, parasitics, corners, constrained, sdc, exceptions, gatesim, power, macros, ir,
-  mutants, rtl, lvs, goals.
+  the drc check's, run by hand on ``final.gds``) found no window under its limit, with Metal2 at
+  37.08% of the die.
 
 Own checks on r12: ``make scan-shift``, ``make four-state`` and ``make check-layout`` (53.73%,
 cells 1,279,313 um2) pass. ``make grid-ir`` and ``make check-current`` were not finished on r12

@@ -24,21 +24,18 @@ and the routed wires:
 With the repair margins of the global-route stage (40% slew, 30% capacitance) neither net was
 over its target on the estimates.
 
-The repair stage before this run
---------------------------------
-
-The stage had not been used since r09, whose database sign-off found with 16,989 Metal2, 1,932
-Metal3 and 545 Metal4 minimum-area violations although the router reported none. The first
-attempt of r13 kept the stage's order (extract, repair, route the touched nets) and the detailed
-router stopped at once::
+The repair stage had not been used since r09, whose database sign-off found with 16,989 Metal2, 1,932
+Metal3 and 545 Metal4 minimum-area violations although the router reported none. The first attempt
+of r13 kept the stage's order (extract, repair, route the touched nets), and the detailed router
+stopped at once on 75 nets::
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1812.48, 2569.98) end=(1812.595, 2570.53), layer Metal2 on net net6154
 
-on 75 nets; with the wires of those nets removed it reported 480,765 markers (shorts, spacing and
-minimum area, nearly all between nets that nothing had touched) and did not converge, as a plain
-``detailed_route`` had on r07 (495,480). Sign-off's routing documentation states that
-``extract_parasitics`` drops the router's patches; the stage extracted the wires in its own
-session before routing (r13's first attempt) and wrote its database after an extraction (r09).
+With the wires of those nets removed it reported 480,765 markers, nearly all between nets that
+nothing had touched, and did not converge, as a plain ``detailed_route`` had on r07 (495,480).
+Sign-off's routing documentation states that ``extract_parasitics`` drops the router's patches, and
+the stage had extracted in its own session before routing (r13) and before writing its database
+(r09).
 
 The stage now writes its input, extracts it in a session of its own (``flow/extract.tcl``),
 reads the SPEF once per corner with sign-off's scale, repairs, routes the touched nets
@@ -72,10 +69,8 @@ drivers: _098905_/Y u_core.u_slice2.total_sat_reg/Q``). The first version of the
 pins and buffered the 7-load net five times over, since its loads moved to the new net; it now
 collects the nets first.
 
-Stage report::
+Stage report, with the timing of r13::
 
-    routed    slow setup   0.438 hold   0.181  fast setup   3.666 hold   0.029
-    eco       slow setup   0.438 hold   0.182  fast setup   3.665 hold   0.031
     eco      0 slew or capacitance violations:
     nets buffered at their drivers 2
     new or resized cells 14
@@ -89,9 +84,8 @@ stage's input hash did not change). ``make final`` now takes ``6_1_eco.odb``.
 Sign-off of r14
 ---------------
 
-Every check in one run, 14 cores, ``--record`` (``signoff run signoff/hanoi.toml -D
-build=build/hanoi13 -j 14 --record --out build/signoff/r14``), 80 minutes, of which the drc check
-took 79:
+Every check ran in one run on 14 cores (``signoff run signoff/hanoi.toml -D build=build/hanoi13
+-j 14 --record``) in 80 minutes, 79 of them in the drc check:
 
 - ``slack`` passed in every mode and corner: setup +0.438 ns (func and bist, slow), hold
   +0.031 ns (fast); shift setup +1.073 ns.
@@ -102,35 +96,27 @@ took 79:
   its limit), besides the 822 markers inside black boxes where a bond pad meets its I/O cell,
   which the command does not count. Its pending row is removed for the same reason.
 - ``routing``: open only on the top-layer row (the 48 pad-to-bond-pad nets, tried again with
-  signoff 1.6d, as the command's notes asked), which stays in ``signoff/pending`` as a fault of the
-  command.
-- Passed besides: lock, design, size, structure, bench, equiv, placement, antenna, coverage,
-  crossings, grid, parasitics, corners, constrained, clocks, exceptions, sdc, gatesim, macros,
-  power, ir, mutants, rtl, lvs, goals.
-
-The run's last line::
+  signoff 1.6d), which stays in ``signoff/pending`` as a fault of the command. Every other check
+  passed, and the run's last line was::
 
     SIGNOFF FAIL hanoi (not signed off): 26 passed; failed: drc, electrical; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-With the two rows removed, the electrical and routing checks were run again on the same chip
-(``--only electrical,routing --out build/signoff/r14_rows``): ``PASS  electrical   28 of 28
-items passed`` and ``OPEN  routing      5 of 6 items passed``. The drc check was not run again
+With the two rows removed, ``--only electrical,routing`` on the same chip gave ``PASS electrical
+28 of 28 items passed`` and ``OPEN routing 5 of 6 items passed``. The drc check was not run again
 for the new pending list.
 
 Own checks on r14
 -----------------
 
-``make scan-shift`` passes (4 chains of 2,192 and 2,193 flops, spread 0.05%), ``make four-state``
-passes (23 outputs, 1,000 samples after rst_n, none unknown), ``make check-layout`` passes
-(utilization 53.74%, cells 1,279,593 um2, macros 2,240,674 um2, core 6,550,784 um2).
-``make grid-ir`` passes in all four windows: symbol-2 burst 143.81 mW, VDD drop 1.366% and VSS
-1.066% against 1.6%, worst current 18.4% of the LEF limit against 56% (a Metal4 VDD pad
-connection); BIST phases at most 0.836% and 15.9%. The power of the SRAMs in these figures comes
-from their typical Liberty, so the figures are estimates.
-
-``make check-current`` on the currents of r14's sign-off ``ir`` check (``CURRENT_CSV`` set to
-``build/signoff/r14/ir``) passes, worst 50.7% of the LEF limit against 56%, a Metal1 VDD strap
-at (2915.26, 1391.04) um, as on r11.
+``make scan-shift`` (4 chains of 2,192 and 2,193 flops, spread 0.05%), ``make four-state`` (23
+outputs, 1,000 samples after rst_n, none unknown) and ``make check-layout`` (utilization 53.74%,
+cells 1,279,593 um2, macros 2,240,674 um2, core 6,550,784 um2) pass. ``make grid-ir`` passes in all
+four windows, with 143.81 mW, 1.366% VDD and 1.066% VSS drop against 1.6% and 18.4% of the LEF
+current limit (a Metal4 VDD pad connection) in the symbol-2 burst, and at most 0.836% and 15.9% in
+the BIST phases. ``make check-current`` on the currents of r14's sign-off ``ir`` check
+(``CURRENT_CSV`` set to ``build/signoff/r14/ir``) passes at 50.7% against 56%, on a Metal1 VDD
+strap at (2915.26, 1391.04) um, as on r11. The SRAM power in these figures comes from their typical
+Liberty, so the figures are estimates.
 
 r15: rebuild at commit 110bab9
 ------------------------------
@@ -142,10 +128,9 @@ a new folder at 8 threads: the routed database (``5_2_route.odb``), the repaired
 ``final.gds`` differs from r14's only in the time stamps of its records (3,372 bytes, same size).
 Route 20 minutes, repair 10, GDS 20.
 
-The drc check of r12
---------------------
+What was not run
+----------------
 
-Sign-off's drc check was started on r12's GDS (``--only drc --out build/signoff/r12_drc``) and
-stopped after its density deck, to free the cores for r14: the density deck found no window under
-its limit (the r11 window, Metal2 at 24.967%, is gone). The main and extra decks were not run
-on r12.
+Sign-off's drc check on r12's GDS (``--only drc``) was stopped after its density deck, to free the
+cores for r14, so the main and extra decks were not run on r12. The density deck found no window
+under its limit (the r11 window, Metal2 at 24.967%, is gone).

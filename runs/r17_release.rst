@@ -86,8 +86,9 @@ Mutant 15 (the inverted test clock input of the report divider's clock mux) is c
 bench change that gives ``rst_n`` a falling edge after power-up left mutant 98 (the detector's
 ``pair_valid`` set by the clear) uncaught in a run of its own, and ``test=datapath_reset`` now
 catches it from the all-ones start of the mutant check (``STATUS in the first burst after DP_RST
-pulsed from power-up: register 0x02 reads 0x0020, expected 0x0000``). Mutant 113 survives; the
-README gives the reading of the RTL that finds it unobservable.
+pulsed from power-up: register 0x02 reads 0x0020, expected 0x0000``). Mutant 113 survives.
+Hanoi-CPD release notes, section Release 1.0, give the reading of the RTL that finds it
+unobservable.
 
 Own checks and hand-off
 -----------------------

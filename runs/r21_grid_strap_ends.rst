@@ -9,9 +9,9 @@ fix, and the working build r21 that carries it.
 Cause
 =====
 
-The chip was first rebuilt at commit 204e384 with ``make final FLOW_THREADS=8``
-(the scripts of release 1.1, so the same stages as r20). It is called the working build below; it ran on the machine that ran r21. The grid of that build shows what the drop map did not:
-pdngen draws most TopMetal2 straps only from the first to the last TopMetal1 strap of their net, and
+The chip was first rebuilt at commit 204e384 with ``make final FLOW_THREADS=8`` (the scripts of
+release 1.1, so the same stages as r20). It is called the working build below, and it ran on the
+machine that ran r21. The grid of that build shows what the drop map did not: pdngen draws most TopMetal2 straps only from the first to the last TopMetal1 strap of their net, and
 leaves them short of the ring, whose east and west sides are on TopMetal1. Of the 34 VDD straps, 12
 reached the west side and 6 the east side. The east VDD pad therefore fed the core through the
 Metal1 rails that end on the ring, which is where r20 found its worst current density (55.0% on a
@@ -34,42 +34,19 @@ SRAM power; the database is not routed, so the parasitics are estimated from pla
 the ring side of its own net with a TopVia2 array; where the other supply's pad connections cross
 the ring, the end keeps the widest part of the strap that clears them.
 
-.. list-table:: Grid trials on the working build's global-route database, symbol-2 burst
-   :header-rows: 1
-   :widths: 40 15 15 30
+.. table:: Grid trials on the working build's global-route database, symbol-2 burst
 
-   * - Grid
-     - VDD worst
-     - VSS worst
-     - Worst current density
-   * - As in r20, TopMetal2 6 um
-     - 21.03 mV, 1.752%
-     - 17.87 mV, 1.489%
-     - 25.4%, VDD pad connection on Metal4
-   * - Ends joined where they clear by 5 um, 6 um
-     - 18.90 mV, 1.575%
-     - 17.29 mV, 1.441%
-     - 41.6%, VDD Metal5 strap over symbol buffer 0
-   * - Same, TopMetal2 12 um
-     - 18.03 mV, 1.502%
-     - 15.23 mV, 1.269%
-     - 26.2%, VDD pad connection on Metal4
-   * - Same, TopMetal2 12 um, ring 14 um
-     - 17.48 mV, 1.457%
-     - 14.72 mV, 1.227%
-     - 26.1%, VDD pad connection on Metal4
-   * - Ends narrowed to clear by 2.5 um, 6 um
-     - 18.77 mV, 1.564%
-     - 17.32 mV, 1.443%
-     - 40.8%, VDD Metal5 strap over symbol buffer 0
-   * - Same, TopMetal2 12 um (the fix)
-     - 16.83 mV, 1.403%
-     - 15.23 mV, 1.269%
-     - 33.6%, VDD Metal5 strap over symbol buffer 0
-   * - Same, TopMetal2 18 um
-     - 16.17 mV, 1.347%
-     - 14.12 mV, 1.177%
-     - 34.6%, VDD Metal5 strap over symbol buffer 0
+   ==========================================  ================  ================  ============================================
+   Grid                                        VDD worst         VSS worst         Worst current density
+   ==========================================  ================  ================  ============================================
+   As in r20, TopMetal2 6 um                   21.03 mV, 1.752%  17.87 mV, 1.489%  25.4%, VDD pad connection on Metal4
+   Ends joined where they clear by 5 um, 6 um  18.90 mV, 1.575%  17.29 mV, 1.441%  41.6%, VDD Metal5 strap over symbol buffer 0
+   Same, TopMetal2 12 um                       18.03 mV, 1.502%  15.23 mV, 1.269%  26.2%, VDD pad connection on Metal4
+   Same, TopMetal2 12 um, ring 14 um           17.48 mV, 1.457%  14.72 mV, 1.227%  26.1%, VDD pad connection on Metal4
+   Ends narrowed to clear by 2.5 um, 6 um      18.77 mV, 1.564%  17.32 mV, 1.443%  40.8%, VDD Metal5 strap over symbol buffer 0
+   Same, TopMetal2 12 um (the fix)             16.83 mV, 1.403%  15.23 mV, 1.269%  33.6%, VDD Metal5 strap over symbol buffer 0
+   Same, TopMetal2 18 um                       16.17 mV, 1.347%  14.12 mV, 1.177%  34.6%, VDD Metal5 strap over symbol buffer 0
+   ==========================================  ================  ================  ============================================
 
 The wider ring would move the rails' via stacks at the ring, which the pad wires cross on Metal2
 to Metal5, so it was left out. Straps of 12 um keep the grid's pitch and leave half of TopMetal2's
@@ -120,34 +97,17 @@ The ``ir`` check read 0.695% VDD (8.34 mV at ``clkbuf_4_11_0_u_core.u_slice0.clk
     sym2: current density: PASS, worst 32.5% against 56%
     idle, bist_phase1, bist_phase2, bist_phase3: grid IR: PASS, worst VDD 0.887% (BIST phases 2 and 3)
 
-.. list-table:: Own grid check before and after, counted SRAM power (estimates)
-   :header-rows: 1
-   :widths: 28 24 24 24
+.. table:: Own grid check before and after, counted SRAM power (estimates)
 
-   * - Window
-     - r20 VDD / VSS
-     - r21 VDD / VSS
-     - r21 current density
-   * - Symbol-2 burst
-     - 20.43 / 16.68 mV
-     - 16.40 / 13.92 mV
-     - 32.5%
-   * - Idle between bursts
-     - 2.14 / 1.72 mV
-     - 1.92 / 1.58 mV
-     - 9.7%
-   * - BIST phase 1
-     - 6.29 / 5.28 mV
-     - 5.33 / 4.48 mV
-     - 9.8%
-   * - BIST phase 2
-     - 12.57 / 8.79 mV
-     - 10.65 / 7.51 mV
-     - 17.4%
-   * - BIST phase 3
-     - 12.56 / 8.79 mV
-     - 10.65 / 7.51 mV
-     - 17.4%
+   ===================  ================  ================  ===================
+   Window               r20 VDD / VSS     r21 VDD / VSS     r21 current density
+   ===================  ================  ================  ===================
+   Symbol-2 burst       20.43 / 16.68 mV  16.40 / 13.92 mV  32.5%
+   Idle between bursts  2.14 / 1.72 mV    1.92 / 1.58 mV    9.7%
+   BIST phase 1         6.29 / 5.28 mV    5.33 / 4.48 mV    9.8%
+   BIST phase 2         12.57 / 8.79 mV   10.65 / 7.51 mV   17.4%
+   BIST phase 3         12.56 / 8.79 mV   10.65 / 7.51 mV   17.4%
+   ===================  ================  ================  ===================
 
 What was not run
 ================

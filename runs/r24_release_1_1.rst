@@ -4,344 +4,130 @@ r24: release 1.1 in one invocation without the extra rules, rtl fails
 
 Run r24 is one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit e9a8912 with
 ``build/`` a link to an empty folder, followed by a release run and ``make handoff`` on the same
-build. Commit e9a8912 differs from dad14e2 (r23) only in the sign-off configuration and the
-Makefile. The configuration leaves the kit's extra drc rules out of the whole run, as the command
-does at a release of over 10,000 cells, and ``make drc-extra`` runs drc with them on its own. In
-r22 their largest deck ran for 2.6 hours on one thread, which put a whole run at about six and a
-half hours, over one working session of the machine (record of r23). The RTL, constraints and
-flow scripts are those of dad14e2, and so of r22's commit 458ac4b apart from the forked fill.
+build. In r22 the largest deck of the kit's extra drc rules ran for 2.6 hours on one thread, which
+put a whole run at about six and a half hours, over one working session of the machine (record of
+r23). Commit e9a8912 therefore leaves the extra rules out of the whole run, as the command does at a
+release of over 10,000 cells, and ``make drc-extra`` runs drc with them on its own. It differs from
+dad14e2 (r23) only in the sign-off configuration and the Makefile, so the RTL, constraints and flow
+scripts are those of r22's commit 458ac4b apart from the forked fill.
 
 ``make signoff`` started at 20:40 and built the chip from RTL to GDS and views in 172 minutes
-without a stop: 107 s for synthesis, 12 minutes for placement, 17 for the clock tree, 19 for global
-route, 48 for detailed route, 41 for the repair stage on the routed database, 33 for fill and GDS,
-with the views beside it. Every database from synthesis to the final one (``final.odb``,
-``final.def``, ``final.v``) and every flow report is byte-identical to r22's and r23's. The GDS
-holds the same 24,662,276 records as r22's, each equal apart from the time stamps. The SPEF views
-differ from r22's in their date line alone, and the Liberty views hold the same lines. The sign-off
+without a stop. Every database and flow report is byte-identical to r22's and r23's, and the GDS
+holds the same 24,662,276 records as r22's, each equal apart from the time stamps. The sign-off
 command ran from 23:32 to 00:44 with the own checks beside it, and ``check-current`` ended the
-invocation at 00:50.
+invocation at 00:50, 4 hours 10 minutes after it started.
 
 Results
 =======
 
-The sign-off command printed (the top-layer row and the rtl items shortened, most notes left
-out)::
+The sign-off command printed (the rtl items shortened)::
 
-    signoff 1.6d: hanoi (block, ihp-sg13g2); logs in /var/cache/hanoi-r24/signoff/hanoi
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
-    PASS  lock         3 of 3 items passed, 1 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  structure    7 of 7 items passed, 66 s
-    PASS  bench        17 of 17 items passed, 133 s
-    PASS  equiv        6 of 6 items passed, 144 s
-    PASS  crossings    12 of 12 items passed, 351 s
-    PASS  coverage     17 of 17 items passed, 374 s
-    PASS  placement    3 of 3 items passed, 421 s
-    PASS  parasitics   3 of 3 items passed, 470 s
-    PASS  electrical   28 of 28 items passed, 472 s
-    PASS  antenna      1 of 1 items passed, 474 s
-    PASS  slack        60 of 60 items passed, 485 s
-    PASS  corners      15 of 15 items passed, 492 s
-    PASS  exceptions   3 of 3 items passed, 774 s
-    PASS  constrained  26 of 26 items passed, 775 s
-    PASS  clocks       27 of 27 items passed, 776 s
-    PASS  sdc          31 of 31 items passed, 777 s
-    PASS  grid         11 of 11 items passed, 1115 s
-    PASS  gatesim      24 of 24 items passed, 1330 s
     OPEN  routing      5 of 6 items passed, 1534 s
             fail top_layer: 48 nets above Metal5: core_clk on TopMetal2 at 801.000 3175.000 um, ...
-    PASS  macros       15 of 15 items passed, 1710 s
-    PASS  power        5 of 5 items passed, 1877 s
-    PASS  ir           2 of 2 items passed, 2359 s
     FAIL  rtl          4 of 6 items passed, 3104 s
             fail registers: 412 of 8228 registers' next states differ from the RTL: u_core.u_fft.u_fft_delay.check_q, u_core.bin_im[10], ...
             fail macros: 374 of 2656 macro inputs differ from the RTL: u_core.u_symbuf.u_sb2.u_ram/A_BIST_ADDR[0], ...
             note: 1090 registers of the RTL have no partner: u_core.u_slice0.u_acc_g0.bist_wen_q, ...
             note: 803 registers of the final netlist have no partner: u_core.u_fft.u_a2_delay.line[0][100]_reg, ...
-    PASS  mutants      2 of 2 items passed, 3122 s
     PASS  drc          3 of 3 items passed, 4003 s
             note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
-            note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
-    PASS  lvs          26 of 26 items passed, 4330 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        5 of 5 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL hanoi (not signed off): 27 passed; failed: rtl; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-The ``figures:`` line equals r22's, and ``runs/signoff.csv``, which the run wrote again, is
-unchanged. Of the report's figures only the RTL bench's run time differs (54.6 against 53.7 s).
-The top-layer row, a fault of the command kept in ``signoff/pending``, was tried again with
-signoff 1.6d and named the same 48 pad-to-bond-pad nets. The whole drc check took 67 minutes
-without the extra rules.
+Every other check passed. The ``figures:`` line equals r22's, and ``runs/signoff.csv``, which the
+run wrote again, is unchanged. Of the report's figures only the RTL bench's run time differs (54.6
+against 53.7 s). The top-layer row, a fault of the command kept in ``signoff/pending``, named the
+same 48 pad-to-bond-pad nets with signoff 1.6d. The whole drc check took 67 minutes without the
+extra rules.
 
-The rtl check failed with exactly the items and counts of r22's first release run: it paired
-8,228 registers against 9,261 in its passing runs, left 1,090 of the RTL's registers and 803 of the
+The rtl check failed with exactly the items and counts of r22's first release run. It paired 8,228
+registers against 9,261 in its passing runs, left 1,090 of the RTL's registers and 803 of the
 netlist's without a partner, and listed 2,718 points as not proved against 32. Its scripts for
-reading the RTL equal those of r23's passing run apart from the folder names. On identical RTL and
-final netlists the check has now run seven times:
+reading the RTL equal those of r23's passing run apart from the folder names. On these identical
+netlists the check had then run seven times with two failures, both with the own checks' window
+simulation and grid analysis beside the command and the mutant check still running when the rtl
+check ended (Hanoi-CPD release notes, section Release 1.1). The cause inside the command was not
+looked for. No pending row was added, since a row under which the check passes must be removed, and
+a row would let a real mismatch stay open.
 
-.. list-table:: Runs of the rtl check on r22's and r24's identical final netlists
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Run
-     - Result
-     - Beside it
-   * - r22, sign-off run
-     - pass
-     - nothing (own checks after the command); mutants ended 201 s before rtl
-   * - r22, first release run
-     - fail
-     - ``check-current`` and ``grid-ir``; mutants ended 365 s after rtl
-   * - r22, rtl check alone
-     - pass
-     - the second release run's first 11 minutes
-   * - r22, second release run
-     - pass
-     - nothing after its first 11 minutes; mutants ended 25 s before rtl
-   * - r23, sign-off run
-     - pass
-     - the own checks; mutants ended 276 s before rtl
-   * - r24, sign-off run
-     - fail
-     - the own checks; mutants ended 18 s after rtl
-   * - r24, release run
-     - pass
-     - nothing; mutants ended 326 s before rtl
-
-Both failures came with the own checks' window simulation and grid analysis beside the command
-and with the mutant check still running when the rtl check ended. The cause inside the command was
-not looked for. No pending row was added, since a row under which the check passes must be
-removed, and a row would let a real mismatch stay open. Commit f34373c, after this run, moves the
-own checks beside the GDS stage and the views, so that the command runs alone. Its ``make
-signoff`` was seen to fail on r24's build with a failing command, a missing own check and a missing
-current file (3 failed), and with a view that could not be built (1 failed), and to pass with a
-passing command (0 failed).
+Commit f34373c, after this run, moves the own checks beside the GDS stage and the views, so that the
+command runs alone. Its ``make signoff`` was seen to fail on r24's build with a failing command, a
+missing own check and a missing current file (3 failed), and with a view that could not be built
+(1 failed), and to pass with a passing command (0 failed).
 
 Own checks
 ==========
 
-Beside the command, in the same invocation::
-
-    scan shift: 4 chains, lengths 2192 2193 2192 2193, spread 0.05%, 174 s, PASS
-    four state: 23 outputs, 1000 samples after rst_n release, 0 with X or Z, 38 s, PASS
-    layout checks: PASS, 11 passed (47 s)
-    activity: PASS, 5 windows in 1347 s
-    sym2         power 143.08 mW counted (macros 65.29 mW), 128.66 mW by the Liberty
-                 pass VDD worst static drop 16.40 mV (1.366%, limit 1.6%)
-                 pass VSS worst static drop 13.92 mV (1.160%, limit 1.6%)
-                 current density: PASS, worst 32.5% against 56%
-    idle         11.99 mW counted; VDD 0.160%, VSS 0.132%; current density 9.7%
-    bist_phase1  42.76 mW counted; VDD 0.444%, VSS 0.374%; current density 9.8%
-    bist_phase2  74.00 mW counted; VDD 0.887%, VSS 0.626%; current density 17.4%
-    bist_phase3  73.99 mW counted; VDD 0.887%, VSS 0.626%; current density 17.4%
-
-and after it::
+Beside the command, ``scan-shift`` (4 chains of 2,192 and 2,193 flops, spread 0.05%, 174 s),
+``four-state`` and ``check-layout`` passed, and the grid check passed in all five windows with
+r22's figures (symbol-2 burst 1.366% VDD and 1.160% VSS drop, current density 32.5%). After the
+command the invocation ended::
 
     current density: PASS, worst 20.4% against 56% (92 s)
     sign-off and own checks: 1 failed
 
-Every own check passed with r22's figures, and the one failure that the invocation counts is the
-command's. The worst current density at the sign-off peak lies on a Metal1 VDD rail at (2903,
-1414) um, and that of the symbol-2 burst on a Metal5 VDD strap at (418, 2762) um.
+Every own check passed, and the one failure that the invocation counts is the command's.
 
 Extra drc rules
 ===============
 
-``make drc-extra`` was tried on r23's build, whose GDS equals r24's record by record, from 20:41
-to 23:46 beside r24's flow (``signoff run`` on the target's copy of the configuration with
-``-j 4``, since ``make`` would have redone the GDS stage at four threads)::
+``make drc-extra`` was tried on r23's build, whose GDS equals r24's record by record, from 20:41 to
+23:46 beside r24's flow. Its command (``signoff run`` on the target's copy of the configuration)
+was run with ``-j 4``, since ``make`` would have redone the GDS stage at four threads::
 
     PASS  drc          3 of 3 items passed, 11098 s
             note: not counted: 822 markers inside black boxes, where a bond pad meets its I/O cell (...)
     SIGNOFF PARTIAL hanoi (not signed off): 1 passed; not run: lock, design, ...
 
-The main, extra and density decks found no violation. The largest extra deck again took about
-2.6 hours on one thread.
+The main, extra and density decks found no violation. The largest extra deck again took about 2.6
+hours on one thread.
 
 Before and after
 ================
 
-Release 1.0 is run r16. The cell classes come from ``make cells`` on each final database; clock
-tree cells are the buffers, inverters, delay cells, clock gates and clock muxes on the way from a
-clock pad to a register or macro clock pin. Skew is the last minus the first register arrival of a
-branch in the flow's clock report, byte-identical to r20's and r22's. Power is sign-off's, at the
-typical corner in the symbol-3 burst, and the own grid check's in the symbol-2 burst. The symbol-3
-figures by the Liberty alone come from a run of the power check with a copy of the configuration
-without its ``[power]`` table, on r21's final database, which is byte-identical to r24's. Every
-power, IR and current-density figure is an estimate that rests on the SRAMs' typical-only Liberty.
+The chip is r22's, and ``make cells`` and ``make paths`` gave r22's figures (record of r22). The
+table compares the runs of release 1.1 from an empty build.
 
-.. list-table:: Release 1.0 (r16) and release 1.1 (r24)
-   :header-rows: 1
-   :widths: 40 30 30
+.. table:: Whole runs of r22, r23 and r24
 
-   * - Figure
-     - r16
-     - r24
-   * - Flops and latches
-     - 8,776, 557,104 um2
-     - 8,776, 557,260 um2
-   * - Logic
-     - 44,196, 432,698 um2
-     - 44,196, 432,693 um2
-   * - Buffers and inverters
-     - 12,502, 91,645 um2
-     - 12,108, 98,273 um2
-   * - Clock tree
-     - 1,800, 77,936 um2
-     - 1,832, 45,121 um2
-   * - Hold delay cells
-     - 2,426, 39,616 um2
-     - 2,330, 38,048 um2
-   * - Antenna diodes
-     - 2,241, 12,198 um2
-     - 2,265, 12,329 um2
-   * - Tie cells
-     - 9,424, 68,396 um2
-     - 1,322, 9,595 um2
-   * - Cell area, utilization
-     - 1,279,593 um2, 53.74%
-     - 1,193,318 um2, 52.42%
-   * - ``sg13g2_buf_16``, ``sg13g2_buf_1``
-     - 1,773, 5,192
-     - 791, 0
-   * - Power, symbol-3 burst (sign-off), macros
-     - 134.4 mW, 20.18 mW
-     - 119.24 mW, 20.17 mW by the Liberty; 136.34 mW, 37.28 mW counted
-   * - Power, symbol-2 burst (own check), macros
-     - 143.8 mW, 50.87 mW
-     - 128.66 mW, 50.87 mW by the Liberty; 143.08 mW, 65.29 mW counted
-   * - Clock network power, symbol-3 burst
-     - 39.59 mW
-     - 24.28 mW
-   * - Branch skew at slow, core_clk / FFT / detector / slices 0, 1, 2 (ns)
-     - 0.800 / 0.580 / 0.167 / 0.376 / 0.485 / 0.322
-     - 0.706 / 0.252 / 0.075 / 0.347 / 0.419 / 0.135
-   * - Branch skew at fast, same branches (ns)
-     - 0.640 / 0.470 / 0.091 / 0.335 / 0.368 / 0.246
-     - 0.604 / 0.224 / 0.045 / 0.334 / 0.357 / 0.102
-   * - Setup at slow, func / shift / bist (ns)
-     - +0.438 / +1.073 / +0.438
-     - +0.803 / +0.900 / +0.803
-   * - Hold at fast, every mode (ns)
-     - +0.031
-     - +0.039
-   * - Hold at slow, every mode (ns)
-     - +0.182
-     - +0.054
-   * - IR drop at the sign-off peak, VDD / VSS
-     - 0.902% / 0.897% (Liberty SRAM power)
-     - 0.695% / 0.733% (counted)
-   * - IR drop in the symbol-2 burst, VDD / VSS (own check)
-     - 1.366% / 1.066% (Liberty)
-     - 1.366% / 1.160% (counted)
-   * - Worst current density at the sign-off peak
-     - 50.7% (Liberty)
-     - 20.4% (counted)
-   * - Signal wire length
-     - 3,805,056 um
-     - 3,849,547 um
-
-The SRAM clock offsets of the flow's clock report (register mean less macro arrival at the slow
-corner, aim 1.5 ns) are those of r20 and r22: FFT delay line 1.632 ns, slice 0 1.559, slice 1
-1.410, slice 2 1.511, symbol buffers 0 to 3 1.528, 1.515, 1.555 and 1.555.
-
-Worst setup paths of func
-=========================
-
-``make paths`` timed r24's final database with the parasitics of its sign-off run at the slow
-corner (times in ns), with the same result as in r22. Launch and capture are the clock latencies at
-the start and end registers.
-
-.. list-table:: Five worst setup paths of func at the slow corner
-   :header-rows: 1
-   :widths: 8 8 8 8 8 60
-
-   * - Slack
-     - Launch
-     - Capture
-     - Cells
-     - Wires
-     - Startpoint to endpoint
-   * - +0.803
-     - 0.000
-     - 0.000
-     - 8.800
-     - 0.016
-     - ``spi_csn`` to ``u_core.u_spi.u_csn_sync.sync_first_reg`` (``set_max_delay``, 8 ns input delay)
-   * - +1.609
-     - 4.219
-     - 3.761
-     - 7.527
-     - 0.090
-     - ``u_core.u_slice1.odd_total_re[15]_reg`` to ``u_core.u_slice1.odd_square[7]_reg``
-   * - +1.673
-     - 4.219
-     - 3.770
-     - 7.481
-     - 0.090
-     - ``u_core.u_slice1.odd_total_re[15]_reg`` to ``u_core.u_slice1.odd_square[39]_reg``
-   * - +1.722
-     - 4.219
-     - 3.759
-     - 7.370
-     - 0.089
-     - ``u_core.u_slice1.odd_total_re[15]_reg`` to ``u_core.u_slice1.odd_square[6]_reg``
-   * - +1.794
-     - 4.219
-     - 3.770
-     - 7.353
-     - 0.089
-     - ``u_core.u_slice1.odd_total_re[15]_reg`` to ``u_core.u_slice1.odd_square[8]_reg``
-
-The worst path of func and bist is the ``spi_csn`` path into its synchronizer, set by its
-``set_max_delay`` and the input pad. The core's worst paths start at
-``u_core.u_slice1.odd_total_re[15]_reg``, a ``sg13g2_sdfrbpq_1`` whose Q pin drives 224 fF into a
-chain of four ``sg13g2_buf_2`` fanout buffers, with a launch clock 0.46 ns later than the capture
-clock. A ``sg13g2_sdfrbpq_2`` with one ``sg13g2_buf_8`` in place of the chain is the next step for
-this path, and the slice 1 branch's spread of 0.42 ns lies in the tree above its leaves.
+   ============================  ========================  ========================  ===================
+   Figure                        r22                       r23                       r24
+   ============================  ========================  ========================  ===================
+   Commit                        458ac4b                   dad14e2                   e9a8912
+   Flow, RTL to GDS and views    185 minutes               176 minutes               172 minutes
+   Fill and GDS                  49 minutes                39 minutes                33 minutes
+   Detailed route, repair stage  42, 39 minutes            40, 44 minutes            48, 41 minutes
+   Own checks                    after the command         beside the command        beside the command
+   drc decks                     main, extra, density      stopped                   main, density
+   Sign-off command              189 minutes               stopped after 75 minutes  72 minutes
+   Whole invocation              stopped, two invocations  stopped, no verdict       4 hours 10 minutes
+   Verdict                       SIGNOFF OPEN              none                      SIGNOFF FAIL on rtl
+   ============================  ========================  ========================  ===================
 
 Release run
 ===========
 
-``signoff run signoff/hanoi.toml --release -j 8 --out build/signoff/release`` ran on r24's build
-from 00:50 to 02:09 with nothing beside it, and ended::
+``signoff run signoff/hanoi.toml --release -j 8`` ran on r24's build from 00:50 to 02:09 with
+nothing beside it, and ended::
 
     FAIL  routing      5 of 6 items passed, 1419 s
-            fail top_layer: 48 nets above Metal5: core_clk on TopMetal2 at 801.000 3175.000 um, ...
-    PASS  ir           2 of 2 items passed, 2430 s
-    PASS  mutants      2 of 2 items passed, 3303 s
     PASS  rtl          7 of 7 items passed, 3629 s
             note: not a full proof: 32 of 30260 compare points rest on 20000 random cycles (...)
-    PASS  drc          3 of 3 items passed, 4114 s
-            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-    PASS  lvs          26 of 26 items passed, 4695 s
-    PASS  record       23 of 23 items passed, 0 s
     SIGNOFF FAIL hanoi (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
 The release bars allow no open item, so the top-layer row fails it alone, as in r17, r20 and r22's
 second release run. Every other check passed, the record check found the figures equal to
 ``runs/signoff.csv``, and the rtl check passed on the netlist on which it had failed in the
-sign-off run, with the mutant check ending 326 s before it. That is the seventh run of the check
-on this netlist and the fifth pass.
+sign-off run, with the mutant check ending 326 s before it. That is the seventh run of the check on
+this netlist and the fifth pass.
 
-Hand-off set
-============
-
-``make handoff`` in the same clone, after the release run, built nothing and gave 41 files in
-``build/hanoi/handoff/``: the GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode, the own
-checks' IR, current and power reports by window, the ``gatesim`` BIST logs and the ``MANIFEST``.
-``make image`` drew ``doc/images/hanoi_route.png`` byte for byte equal to the picture that the
-README shows. No tracked file of the clone changed.
+``make handoff`` in the same clone then built nothing and gave 41 files in
+``build/hanoi/handoff/``. ``make image`` drew ``doc/images/hanoi_route.png`` byte for byte equal to
+the picture that the README shows. No tracked file of the clone changed.
 
 What was not run
 ================
 
 - The extra drc rules were not run on r24's build. ``make drc-extra`` passed on r23's build, whose
-  GDS equals r24's record by record.
-- ``make drc-extra`` itself was not run through ``make``: its three commands were run by hand on
-  r23's build with ``-j 4``.
+  GDS equals r24's record by record, and its commands were run by hand with ``-j 4`` rather than
+  through ``make``.
 - ``make density`` was not run on r24's placement.
