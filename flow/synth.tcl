@@ -20,17 +20,42 @@ read_slang -D SYNTHESIS --ignore-assertions --threads $thread_count --top $desig
 setattr -unset init
 hierarchy -check -top $design
 
-# Pads whose core pin is unread (scan_en and scan_in until the chains are
-# stitched) would be swept away with their logic.
-setattr -set keep 1 t:sg13g2_IOPad*
+# Kit cells of the RTL are kept even where nothing reads them. Pads whose core
+# pin is unread (scan_en and scan_in until the chains are stitched) would
+# otherwise be swept away with their logic.
+setattr -set keep 1 t:sg13g2_*
 opt_clean -purge
 setattr -unset src *
 setattr -mod -unset src *
 
 # generic synthesis
-synth -top $design -flatten -noabc -run :check
+# Arrays are mapped to flops word by word before the coarse passes. Those would
+# merge the words of a delay line into two wide words, and u_b1_delay would
+# hold line[31][0] as line[1][480]. The sign-off rtl check maps arrays the same
+# way, so the flops keep their line[i][j] names.
+hierarchy -check -top $design
+yosys proc
+flatten
+memory_collect
+memory_map
+synth -top $design -flatten -noabc -run coarse:fine
+
+# The fine stage is spelled out to remove unread flops right after techmap.
+# Otherwise an unread bit that equals a live register (low_re[0] and pass_re[0]
+# of u_w8) is merged with it first and can give the flop its name.
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt_clean
+opt -fast
 chformal -remove
 delete t:\$print
+
+# Flops are named after the RTL bit they drive. Constant and unread registers
+# are still removed and equal ones merged (bist_addr_q of u_acc_g0 and u_acc_g1,
+# for example), which the rtl check settles without names.
+splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 opt -purge
 
