@@ -24,6 +24,7 @@
   "rtl/hanoi_report.sv",
   "rtl/hanoi_reset_mux.sv",
   "rtl/hanoi_reset_sync.sv",
+  "rtl/hanoi_revision.sv",
   "rtl/hanoi_rotator.sv",
   "rtl/hanoi_spi.sv",
   "rtl/hanoi_sram_1024x32.sv",

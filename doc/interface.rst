@@ -244,7 +244,7 @@ reset only, except ``BLOCKS`` as noted below.
      - ``ID``
      - read only
      - 0xC0DE
-     - design identifier
+     - design identifier and metal revision
    * - 0x01
      - ``CTRL``
      - read and write
@@ -290,6 +290,27 @@ reset only, except ``BLOCKS`` as noted below.
      - read and write
      - 0x0000
      - no function
+
+.. list-table:: ``ID`` (0x00)
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Bit
+     - Field
+     - Value
+     - Content
+   * - 15:4
+     - ``DESIGN``
+     - 0xC0D
+     - design identifier
+   * - 3:0
+     - ``REVISION``
+     - 0xE
+     - metal revision field, 0xE in release 1.2's base layers
+
+Each bit of ``REVISION`` is driven by a tie cell of its own, with a spare tie cell of the other
+value beside it, so a change in the metal layers alone can give the field a new value. Software must
+identify the design by ``DESIGN`` alone and read ``REVISION`` only to tell metal revisions apart.
 
 .. list-table:: ``CTRL`` (0x01)
    :header-rows: 1
@@ -532,7 +553,7 @@ goes on from the state it has reached.
      - The SPI port runs one frame from the first rising ``core_clk`` edge after ``rst_n`` or
        ``test_mode`` rises, with each rising ``core_clk`` edge in place of a rising ``spi_sck`` edge
        and each falling edge in place of a falling one (section SPI port). It is idle after rising
-       edge 32. With ``spi_mosi`` low the frame reads ``ID``, and ``spi_miso`` carries 0xC0DE for
+       edge 32. With ``spi_mosi`` low the frame reads ``ID``, and ``spi_miso`` carries its value (0xC0DE in the base layers) for
        rising edges 17 to 32 and 0 at all other times.
    * - ``rpt_clk``, ``rpt_valid``, ``rpt_data``
      - The frame keeps its timing from ``T0`` (section Report port), and ``rpt_valid`` and

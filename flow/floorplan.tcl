@@ -86,6 +86,21 @@ source [file dirname [info script]]/macros.tcl
 # rows
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# revision field
+# The tie cells of ID[3:0] are made dont_touch before any tie repair, because a
+# metal-only change marks a revision by moving a bit to the spare tie cell of
+# the other value beside it.
+set revision_count 0
+foreach inst [$block getInsts] {
+  if {[string match $revision_tie_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_count
+  }
+}
+if {$revision_count != 4} {
+  error "found $revision_count revision tie cells, not 4"
+}
+
 # netlist cleanup
 remove_buffers
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]

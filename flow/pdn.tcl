@@ -11,7 +11,20 @@ add_global_connection -net VDD -pin_pattern {^vdd$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$}
 add_global_connection -net IOVSS -pin_pattern {^iovss$}
+
+# A dont_touch cell takes no new connection, so the revision field's tie
+# cells are released for their supply pins alone.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid and ring

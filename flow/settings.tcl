@@ -35,6 +35,7 @@ set layout_dont_use_cells [concat [lsearch -all -inline -not $dont_use_cells sg1
   sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_buf_1]
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set revision_tie_pattern u_core.u_regs.u_revision.u_bit*
 
 # die and core
 # The 11 macros cover 2.241 mm2 and the routed cells an estimated 1.215 mm2, so

@@ -2,7 +2,9 @@
 # The floorplan stage gives every tied pin its own tie cell, 8,168 of them on
 # flop reset pins alone in run r16. Once the cells are placed, the pins of each
 # tie kind are split by position into groups within the Liberty fanout limit
-# and a span, and each group keeps one tie cell, moved to its centre.
+# and a span, and each group keeps one tie cell, moved to its centre. The
+# dont_touch tie cells of the revision field and the spare groups keep their
+# own pins.
 set tie_fanout 8
 set tie_span 120.0
 
@@ -41,7 +43,7 @@ proc share_ties {master_name} {
   set items {}
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} {
       continue
     }
     set net [[tie_output $inst] getNet]

@@ -41,6 +41,11 @@ module hanoi_regs (
   logic saturated_seen;
   logic [15:0] dropped_count;
   logic [15:0] scratch;
+  logic [3:0] revision;
+
+  hanoi_revision u_revision (
+    .revision(revision)
+  );
 
   assign write_ctrl = req_valid && req_write && (req_addr == ADDR_CTRL);
   assign write_status = req_valid && req_write && (req_addr == ADDR_STATUS);
@@ -110,7 +115,7 @@ module hanoi_regs (
 
   always_comb begin
     case (req_addr)
-      ADDR_ID: read_data = 16'hC0DE;
+      ADDR_ID: read_data = {12'hC0D, revision};
       ADDR_CTRL: read_data = {14'd0, datapath_reset, capture_reset};
       ADDR_STATUS: read_data = {10'd0, saturated_seen, frame_error_seen, bist_refused, bist_pass, bist_done, bist_busy};
       ADDR_THRESH: read_data = {8'd0, thresh};
