@@ -31,7 +31,7 @@ PLACED := $(BUILD_DIR)/3_5_place_repaired.odb
   ci-function ci-place ci-early ci-floorplan drc-extra cts global-route route eco final gds views \
   netlist scan-shift four-state scan-shift-selftest four-state-selftest \
   check-layout check-current grid-ir activity check-layout-selftest check-current-selftest \
-  grid-ir-selftest signoff image paths density cells handoff clean FORCE
+  grid-ir-selftest signoff image paths density metal-density cells handoff clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -103,7 +103,7 @@ $(BUILD_DIR)/3_2_place_scan.odb: $(STAMPS)/stitch.hash
 
 # electrical repair
 $(STAMPS)/resize.hash: FORCE | $(BUILD_DIR)/3_2_place_scan.odb
-	$(call input_hash,$(BUILD_DIR)/3_2_place_scan.odb $(SDC_FILES) flow/resize.tcl flow/tie_share.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/3_2_place_scan.odb $(SDC_FILES) flow/resize.tcl flow/spares.tcl flow/tie_share.tcl $(COMMON))
 
 $(BUILD_DIR)/3_3_place_resized.odb: $(STAMPS)/resize.hash
 	$(call run_stage,3_3_place_resized,$(OPENROAD) flow/resize.tcl)
@@ -158,7 +158,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
 
 $(STAMPS)/drt.hash: FORCE | $(BUILD_DIR)/5_1_grt.odb
-	$(call input_hash,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/route_rounds.tcl $(COMMON))
+	$(call input_hash,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl flow/decap.tcl flow/route_rounds.tcl $(COMMON))
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/drt.hash
 	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
@@ -426,6 +426,13 @@ density:
 	env DENSITY_ODB=$(DENSITY_ODB) $(OPENROAD) scripts/cell_density.tcl > $(REPORTS)/density.txt 2>&1 \
 	  || { tail -5 $(REPORTS)/density.txt; exit 1; }
 	@grep -v "^map\|^OpenROAD\|^Features\|^This program\|^license" $(REPORTS)/density.txt | head -30
+
+# metal density of the GDS, drawn shapes and fill, beside the drc result
+metal-density: $(BUILD_DIR)/final.gds
+	@mkdir -p $(REPORTS)
+	env DENSITY_GDS=$(BUILD_DIR)/final.gds $(KLAYOUT) -b -r scripts/metal_density.py > $(REPORTS)/metal_density.txt 2>&1 \
+	  || { tail -5 $(REPORTS)/metal_density.txt; exit 1; }
+	@cat $(REPORTS)/metal_density.txt
 
 # cell count and area by class, clock tree cells traced from the clock pads
 CELLS_ODB ?= $(BUILD_DIR)/final.odb

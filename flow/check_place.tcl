@@ -44,7 +44,7 @@ if {[catch {
   set endpoint_log [sta::redirect_string_end]
   set unconstrained {}
   foreach line [split $endpoint_log "\n"] {
-    if {[regexp {^  (\S+)$} $line match endpoint] && $endpoint ni $clock_ports} {
+    if {[regexp {^  (\S+)$} $line match endpoint] && $endpoint ni $clock_ports && ![string match spare* $endpoint]} {
       lappend unconstrained $endpoint
     }
   }
@@ -56,11 +56,36 @@ if {[catch {
     fail "[llength $unconstrained] unconstrained endpoints, the first [lindex $unconstrained 0]"
   }
   sta::redirect_string_begin
-  set clean [check_setup -verbose -no_clock -generated_clocks]
+  set clean [check_setup -verbose -generated_clocks]
   set setup_log [sta::redirect_string_end]
   puts -nonewline $setup_log
   if {!$clean} {
     fail "check_setup: [lindex [split [string trim $setup_log] "\n"] 0]"
+  }
+
+  # The spare flip-flops have their clock pins tied low until a metal-only
+  # change uses them, so those pins are left out of the unclocked list by name.
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set clock_log [sta::redirect_string_end]
+  set unclocked {}
+  set spare_clocks 0
+  foreach line [split $clock_log "\n"] {
+    if {![regexp {^\s+(\S+)$} $line match pin]} {
+      continue
+    }
+    if {[string match spare*/CLK $pin]} {
+      incr spare_clocks
+    } else {
+      lappend unclocked $pin
+    }
+  }
+  puts "unclocked register pins: [llength $unclocked] (spare flip-flop clock pins left out: $spare_clocks)"
+  if {[llength $unclocked]} {
+    fail "[llength $unclocked] unclocked register pins, the first [lindex $unclocked 0]"
+  }
+  if {$spare_clocks == 0 && [string trim $clock_log] ne ""} {
+    fail "check_setup -no_clock: [lindex [split [string trim $clock_log] "\n"] 0]"
   }
 
   # macros

@@ -74,3 +74,25 @@ proc load_stage {odb} {
   read_db $odb
 }
 
+
+# Every spare cell listed at its creation must still be there, with its master,
+# before a stage writes its database.
+proc check_spares {} {
+  global build_dir
+  set handle [open $build_dir/reports/spare_cells.txt]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set block [ord::get_db_block]
+  set missing {}
+  foreach line $lines {
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend missing $name
+    }
+  }
+  if {[llength $lines] == 0 || [llength $missing] > 0} {
+    error "spare cells lost or changed: [llength $missing] of [llength $lines], the first [lindex $missing 0]"
+  }
+  puts "spare cells: [llength $lines] kept"
+}

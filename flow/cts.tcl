@@ -761,6 +761,209 @@ check_placement -verbose
 estimate_parasitics -placement
 global_connect
 
+# macro offsets
+# The leaf passes and legalization move a branch's register mean after its
+# macros were set, by up to the balancing tolerance. In run r25 slice 1 ended
+# 0.09 ns late of its offset and symbol buffers 2 and 3 0.06 ns early. On the
+# legalized tree, the cells that drive a macro's clock pins alone (the last
+# one and the one above it) are therefore each given in turn the master, from
+# a buffer to a delay cell, or taken out, whichever brings the macro nearest
+# its offset from its branch's mean, for up to three rounds. A macro still
+# early by more than the tolerance gets one more cell chosen the same way.
+# Slew at the macro pins stays in the limit, and only the changed cells are
+# legalized again.
+set macro_masters {
+  sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+set offset_tolerance 0.01
+set offset_step 0.002
+set offset_rounds 3
+proc macro_offset_error {sinks mean} {
+  global sram_clock_offset
+  sta::worst_slack_cmd max
+  set latency [tcl::mathfunc::max {*}[lmap sink $sinks {clock_latency $sink slow}]]
+  expr {$mean - $latency - $sram_clock_offset}
+}
+proc sinks_slew_ok {sinks} {
+  global clock_slew_limit
+  sta::worst_slack_cmd max
+  foreach sink $sinks {
+    if {[get_property [sta::find_pin [$sink getName]] slew_max] > $clock_slew_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+proc move_loads {loads net} {
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+# The cells of a macro's clock path that feed nothing else, nearest first.
+proc macro_chain {sinks} {
+  global macro_masters
+  set chain {}
+  set loads $sinks
+  while {[llength $chain] < 2} {
+    set net [[lindex $loads 0] getNet]
+    set names [lmap load $loads {$load getName}]
+    foreach load [net_loads $net] {
+      if {[$load getName] ni $names} {
+        return $chain
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $macro_masters} {
+      return $chain
+    }
+    lappend chain [$driver getInst]
+    set loads [list [[$driver getInst] findITerm A]]
+  }
+  return $chain
+}
+
+# Gives one cell its best master, or takes it out, and returns the choice and
+# the macro's remaining error.
+proc best_master {inst sinks mean} {
+  global macro_masters offset_step
+  set best [[$inst getMaster] getName]
+  set best_error [macro_offset_error $sinks $mean]
+  set output [output_net $inst]
+  set loads [net_loads $output]
+  move_loads $loads [[$inst findITerm A] getNet]
+  set trial [macro_offset_error $sinks $mean]
+  if {abs($trial) < abs($best_error) - $offset_step && [sinks_slew_ok $sinks]} {
+    set best bypass
+    set best_error $trial
+  }
+  move_loads $loads $output
+  foreach master_name $macro_masters {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    set trial [macro_offset_error $sinks $mean]
+    if {abs($trial) < abs($best_error) - $offset_step && [sinks_slew_ok $sinks]} {
+      set best $master_name
+      set best_error $trial
+    }
+  }
+  if {$best eq "bypass"} {
+    move_loads $loads [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $best]
+  }
+  estimate_parasitics -placement
+  list $best $best_error
+}
+
+# Both cells of the chain at once, among the masters alone, for a macro that
+# single changes leave beyond the tolerance. The delay cells step by about
+# 0.2 ns, and a pair can fall between those steps.
+proc best_pair {first second sinks mean} {
+  global macro_masters offset_step
+  set best [list [[$first getMaster] getName] [[$second getMaster] getName]]
+  set best_error [macro_offset_error $sinks $mean]
+  foreach first_master $macro_masters {
+    $first swapMaster [[ord::get_db] findMaster $first_master]
+    foreach second_master $macro_masters {
+      $second swapMaster [[ord::get_db] findMaster $second_master]
+      set trial [macro_offset_error $sinks $mean]
+      if {abs($trial) < abs($best_error) - $offset_step && [sinks_slew_ok $sinks]} {
+        set best [list $first_master $second_master]
+        set best_error $trial
+      }
+    }
+  }
+  $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $second swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  list $best $best_error
+}
+
+set macro_changed {}
+set macro_added 0
+set macro_fixed {}
+dict for {head place} $heads {
+  if {![string match macro:* $head]} {
+    continue
+  }
+  lassign $place net loads sinks
+  set macro [lindex [split $head :] 1]
+  sta::worst_slack_cmd max
+  set mean [mean [branch_latency [dict get $macro_branch $macro] slow]]
+  set start [macro_offset_error $sinks $mean]
+  set error $start
+  set steps {}
+  for {set round 0} {$round < $offset_rounds && abs($error) > $offset_tolerance} {incr round} {
+    set changed 0
+    foreach inst [macro_chain $sinks] {
+      set name [$inst getName]
+      set before [[$inst getMaster] getName]
+      lassign [best_master $inst $sinks $mean] chosen error
+      if {$chosen ne $before} {
+        lappend steps "$name $before to $chosen"
+        incr changed
+        if {$chosen ne "bypass"} {
+          dict set macro_changed $name 1
+        }
+        break
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set chain [macro_chain $sinks]
+  if {abs($error) > $offset_tolerance && [llength $chain] == 2} {
+    lassign $chain first second
+    set before [list [[$first getMaster] getName] [[$second getMaster] getName]]
+    lassign [best_pair $first $second $sinks $mean] chosen error
+    if {$chosen ne $before} {
+      lappend steps "[$first getName] and [$second getName] [join $before /] to [join $chosen /]"
+      dict set macro_changed [$first getName] 1
+      dict set macro_changed [$second getName] 1
+    }
+  }
+  if {$error > $offset_tolerance} {
+    set buffer [insert_buffer -net [[[lindex $sinks 0] getNet] getName] \
+      -load_pins [lmap sink $sinks {$sink getName}] \
+      -buffer_cell [lindex $macro_masters end] -location [load_location [lindex $sinks 0]] \
+      -buffer_name clock_macro_delay_[incr macro_added]]
+    set inst [sta::sta_to_db_inst $buffer]
+    set name [$inst getName]
+    lassign [best_master $inst $sinks $mean] chosen error
+    if {$chosen ne "bypass"} {
+      lappend steps "added $name $chosen"
+      dict set macro_changed $name 1
+    }
+  }
+  lappend macro_fixed [format "%s %s %+.3f to %+.3f ns: %s" $macro [[[lindex $sinks 0] getMTerm] getName] \
+    $start $error [expr {[llength $steps] ? [join $steps {, }] : "unchanged"}]]
+}
+puts "macro offsets: [dict size $macro_changed] cells changed or added"
+foreach line $macro_fixed {
+  puts "  $line"
+}
+
+# changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $macro_changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
 # clock report
 sta::worst_slack_cmd max
 set handle [open $report_dir/cts.txt w]
@@ -866,4 +1069,5 @@ foreach scene {slow fast} {
 }
 close $handle
 
+check_spares
 write_db $build_dir/4_1_cts.odb

@@ -66,4 +66,5 @@ report_clock_skew -hold -digits 3 >> $report_dir/cts_repair.txt
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end > $report_dir/cts_repair_endpoints.txt
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $report_dir/cts_repair_endpoints.txt
 
+check_spares
 write_db $build_dir/4_2_cts_repaired.odb

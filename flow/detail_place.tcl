@@ -6,4 +6,5 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+check_spares
 write_db $build_dir/3_4_place_dp.odb

@@ -3,7 +3,8 @@ source [file dirname [info script]]/route_rounds.tcl
 load_stage $build_dir/5_1_grt.odb
 set report_dir $build_dir/reports
 
-# fill, detailed route and antennas
+# decap, fill, detailed route and antennas
+source [file dirname [info script]]/decap.tcl
 place_fillers
 route_with_antennas route
 
@@ -15,4 +16,5 @@ puts $handle "router violations $violations"
 close $handle
 report_design_area
 
+check_spares
 write_db $build_dir/5_2_route.odb

@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-remove_fillers
+remove_plain_fill
 global_route -start_incremental
 
 # driver buffers
@@ -275,6 +275,7 @@ place_fillers
 route_with_antennas eco
 lassign [route_checks eco] unrouted violations
 
+check_spares
 write_db $build_dir/6_1_eco.odb
 
 # timing after the eco, on the written database

@@ -22,7 +22,21 @@ foreach inst [$block getInsts] {
 global_connect
 check_placement -verbose
 
+check_spares
 write_db $build_dir/final.odb
+
+# spare cells with their places
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $build_dir/spare_cells.txt w]
+puts $handle "# instance master x_um y_um orientation"
+foreach inst [$block getInsts] {
+  if {[string match spare* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $handle [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+  }
+}
+close $handle
 
 # layout for streaming
 # Routing obstructions are left out of the DEF because they are no layout.
@@ -35,10 +49,15 @@ write_def $build_dir/final.def
 
 # netlist
 
-# Fillers, corners and bond pads have no function and stay out of the netlist.
+# Fillers, corners and bond pads have no devices or no function and stay out of
+# the netlist. Decap cells share the fillers' class but hold transistors, so
+# they stay in for LVS.
 set physical_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
+    if {[string match sg13g2_decap_* [$master getName]]} {
+      continue
+    }
     if {[$master getType] in {CORE_SPACER PAD_SPACER COVER} || [get_lib_cells -quiet [$master getName]] eq ""} {
       lappend physical_masters [$master getName]
     }

@@ -164,4 +164,5 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format end > $re
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end >> $report_dir/global_route_endpoints.txt
 report_checks -path_delay max -scenes slow -fields {capacitance slew fanout} > $report_dir/global_route_worst_path.txt
 
+check_spares
 write_db $build_dir/5_1_grt.odb

@@ -41,4 +41,5 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+check_spares
 write_db $build_dir/3_5_place_repaired.odb

@@ -3,6 +3,7 @@ load_stage $build_dir/3_2_place_scan.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use_cells
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/tie_share.tcl
 
 # electrical repair
@@ -16,5 +17,6 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 global_connect
+check_spares
 
 write_db $build_dir/3_3_place_resized.odb

@@ -5,13 +5,26 @@ set diode_cell sg13g2_antennanp
 set route_end_iteration 64
 set antenna_rounds 3
 
-# Fillers go in before routing, where they route clean. No decap cells are
-# used.
+# Fillers go in before routing, where they route clean.
 proc place_fillers {} {
   global filler_cells
   filler_placement $filler_cells
   check_placement -verbose
   global_connect
+}
+
+# Plain fill only is taken out before a repair or an antenna round. Decap
+# cells share its class (CORE SPACER), so remove_fillers would take them too.
+proc remove_plain_fill {} {
+  global filler_cells
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "removed $removed fill cells"
 }
 
 # Detailed route, then a round of diodes and another detailed route for as
@@ -27,7 +40,7 @@ proc route_with_antennas {label} {
     -verbose 1]
   detailed_route {*}$options
   for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-    remove_fillers
+    remove_plain_fill
     repair_antennas $diode_cell
     filler_placement $filler_cells
     global_connect

@@ -121,6 +121,43 @@ set sram_metal5_width 3.0
 set sram_metal5_pitch 28.0
 set sram_metal5_offset 10.0
 
+# spare groups
+# A grid of about 300 um keeps every register within about 210 um of a group.
+# Grid points on a macro move up to 40 um to free rows, which brings 8 more
+# groups and takes the farthest register from 641 to 220 um on the placement
+# of run r25. Each group takes the cells that the netlist uses most, and one
+# scan flip-flop.
+set spare_pitch 300.0
+set spare_move 40.0
+set spare_clearance 20.0
+set spare_group {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 1
+  sg13g2_inv_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_flops {sg13g2_sdfrbpq_1}
+set spare_tie_fanout 8
+
+# decoupling
+# Decap cells fill this share of the free rows in each region, most where the
+# burst switches the FFT, the accumulator slices and the rotators, and least in
+# the quiet south-east. The rest is left to the repair stage and to fill.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_shares {
+  strips 0.5
+  centre 0.4
+  west 0.25
+  south_east 0.1
+}
+
 # placement and routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5

@@ -36,4 +36,5 @@ foreach scene {slow fast} {
 close $handle
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end >> $report_dir/shift_hold.txt
 
+check_spares
 write_db $build_dir/4_3_shift_hold.odb

@@ -142,13 +142,15 @@ foreach {clock root} $roots {
 }
 
 # classes
-set classes {flops logic buffers clock hold antenna tie}
-set apart {spacer pad io_spacer bondpad macro}
+# Spare cells, with their tie cells, and decap are counted apart from the
+# cell area. The revision field's tie cells are logic, apart from the ties.
+set classes {flops logic buffers clock hold antenna tie revision}
+set apart {spare decap fill pad io_spacer bondpad macro}
 set labels {
   flops "flops" logic "logic" buffers "buffers and inverters" clock "clock tree"
-  hold "hold delay cells" antenna "antenna diodes" tie "tie cells"
-  spacer "fill and decap cells" pad "I/O pads" io_spacer "I/O corners and fillers"
-  bondpad "bond pads" macro "SRAM macros"
+  hold "hold delay cells" antenna "antenna diodes" tie "tie cells" revision "revision tie cells"
+  spare "spare cells" decap "decap cells" fill "fill cells" pad "I/O pads"
+  io_spacer "I/O corners and fillers" bondpad "bond pads" macro "SRAM macros"
 }
 foreach class [concat $classes $apart] {
   set count($class) 0
@@ -161,11 +163,15 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   set type [$master getType]
   set size [expr {[$master getWidth] * [$master getHeight]}]
-  if {[$master isCore] && $type ne "CORE_SPACER"} {
+  if {[$master isCore] && $type ne "CORE_SPACER" && ![string match spare* [$inst getName]]} {
     incr counted
     incr counted_area $size
   }
-  if {[$master isBlock]} {
+  if {[string match spare* [$inst getName]]} {
+    set class spare
+  } elseif {[string match $revision_tie_pattern [$inst getName]]} {
+    set class revision
+  } elseif {[$master isBlock]} {
     set class macro
   } elseif {$type eq "PAD_SPACER"} {
     set class io_spacer
@@ -173,8 +179,10 @@ foreach inst [$block getInsts] {
     set class pad
   } elseif {$type eq "COVER" && [string match bondpad_* $name]} {
     set class bondpad
-  } elseif {[regexp {^sg13g2_(fill|decap)_} $name]} {
-    set class spacer
+  } elseif {[string match sg13g2_decap_* $name]} {
+    set class decap
+  } elseif {[string match sg13g2_fill_* $name]} {
+    set class fill
   } elseif {$name eq "sg13g2_antennanp"} {
     set class antenna
   } elseif {$name in {sg13g2_tiehi sg13g2_tielo}} {

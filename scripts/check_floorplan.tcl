@@ -398,9 +398,18 @@ if {[catch {
       }
     }
   }
+
+  # Spare flip-flops are left out of the chains by name. They stay off scan_en
+  # and off every chain until a metal-only change uses them.
   set all_flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] in $scan_masters && [string match spare* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $enable_tree [[$inst findITerm SCE] getNet]]} {
+        fail "spare flop [$inst getName] is on scan_en"
+      }
+    } elseif {[[$inst getMaster] getName] in $scan_masters} {
       dict set all_flops [$inst getName] 0
       if {![dict exists $enable_tree [[$inst findITerm SCE] getNet]]} {
         fail "scan enable of [$inst getName] is not scan_en"
@@ -430,7 +439,10 @@ if {[catch {
         break
       }
       set master [[$driver getMaster] getName]
-      if {$master in $scan_masters} {
+      if {[string match spare* [$driver getName]]} {
+        fail "scan chain $chain passes through the spare flop [$driver getName]"
+        break
+      } elseif {$master in $scan_masters} {
         if {$last == {}} {
           set last [$driver getName]
         }
@@ -456,6 +468,7 @@ if {[catch {
     lappend lengths $length
     puts "scan chain $chain: $length flops"
   }
+  puts "spare flops left out of the chains: $spare_flops"
   dict for {name count} $all_flops {
     if {$count != 1} {
       fail "scan flop $name is on $count chains"

@@ -88,6 +88,7 @@ def main():
     for mode in ("func", "shift", "bist", "capture"):
         files[f"{design}_{mode}.sdc"] = os.path.join(views, f"{design}_{mode}.sdc")
     files["reports/em_peak.txt"] = os.path.join(args.phys, "logs", "check_current.log")
+    files["spare_cells.txt"] = os.path.join(args.build, "spare_cells.txt")
     for window in args.windows:
         folder = os.path.join(args.phys, "ir", window)
         files[f"reports/ir_{window}.txt"] = os.path.join(folder, "grid_ir.log")
