@@ -5,7 +5,9 @@ Design review findings
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 Each finding below is a case that failed on the plan as written, with its fix in the specification
 and the test or run that covers it. Findings 13 to 17 come from a second review of the plan. Every
-row below held for the plan, and each fix was built into the first RTL.
+row up to 17 held for the plan, and each fix was built into the first RTL. Findings 18 to 22 come
+from the review of the plan for release 1.2 (spare cells, decap, the metal revision field and the
+rtl check's pairing), read against release 1.1 as built.
 
 The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for example
 ``test=workload``). A row whose test or run is still to come names the stage that brings it.
@@ -165,3 +167,50 @@ The bench runs named below are the plusargs runs of ``tb/hanoi_tb.sv`` (for exam
      - A core-domain enable, cleared by ``rst_n`` and set once the synchronized ``spi_csn`` has been
        seen high, holds the SPI side clear until then.
      - ``test=spi`` (``rst_n`` pulsed in mid-frame, no register written).
+   * - 18
+     - high
+     - Decap cells are of class CORE SPACER, so the antenna rounds and the repair stage, which took
+       fill out with ``remove_fillers`` and placed it again among routed wires, would lose them or
+       put them back where they break the kit's rule M1.b. The GDS stage puts Metal1 fill only
+       over ``sg13g2_fill_*`` cells.
+     - Decap goes in once, before the first detailed route, on a stated share of each region's
+       free sites. The antenna rounds and the repair stage take out and put back plain fill alone.
+       The Metal1 density is given beside the drc result.
+     - Decap count in the final database and plain fill alone removed by the antenna rounds
+       and the repair stage (record of r28). The drc check with the Metal1 density comes with
+       release 1.2's sign-off run.
+   * - 19
+     - high
+     - Spare groups on a pitch that keeps every register within 150 um need about 96 groups (about
+       23,700 um2, 2% of the cell area), which would break the cell-area target before repair
+       adds anything.
+     - About 50 groups on a grid of about 300 um, every register within about 210 um, at about 1%
+       of the cell area, counted apart from the logic.
+     - ``make cells`` with the spare cells as a class of their own (record of r28).
+   * - 20
+     - high
+     - A spare flip-flop with its clock tied fails the flow's placement check on an unclocked pin,
+       and a ``dont_touch`` spare flip-flop stops the tree builder. One pass of the rtl check under
+       load proves nothing, since two of four loaded runs had already passed.
+     - Spare flip-flops stay free of ``dont_touch`` and off the scan chains, and the placement
+       check leaves their clock pins out by name with a reason. The rtl check's target is pairing
+       by name with the spares counted apart, and three passes under a stated load.
+     - CI's placement and floorplan checks (59 spare clock pins left out, no spare flop on a
+       chain); the rtl check under load on r25's netlist (record of r26) and on r28's (record of
+       r28).
+   * - 21
+     - medium
+     - A metal-only change cannot add a cell, yet the flow's only antenna repair inserts diodes, so
+       a long new wire to a spare input would fail the ``frozen`` check.
+     - The specification states how a metal-only change repairs an antenna without a new cell, by
+       routing the long run of a new wire on a higher layer.
+     - Hanoi-CPD specification, section Metal-only changes.
+   * - 22
+     - medium
+     - The floorplan's ``repair_tie_fanout`` replaces tie instances written in the RTL, so revision
+       tie cells kept only through synthesis and the tie sharing would be lost, and software that
+       compares all of ``ID`` would break at the first metal revision.
+     - The revision tie cells are ``dont_touch`` before every tie step. The interface document and
+       the integration notes tell software to identify the design by ``ID[15:4]`` alone.
+     - Final netlist listing of the four revision tie cells (record of r28); Hanoi-CPD interface,
+       section Registers.

@@ -878,6 +878,153 @@ the typical Liberty as well. Sign-off keeps the requirements' window, and the pr
 current-density run also covers the symbol-2 burst (``sym2_start_ns`` to ``sym2_end_ns``) and the
 BIST phases at the same limits.
 
+Decoupling
+----------
+
+Each burst starts the FFT, an accumulator group, the rotators and the detector within one cycle
+from idle. Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) go in once, before the first
+detailed route, where they leave the kit's rule M1.b clean. Every gap in the rows is first filled
+with decap, and each region then keeps a stated share of those cells in stripes: of every 64 sites
+of a row, the share at the start of the period holds decap and the rest stays free. The free gaps,
+of 32 to 58 sites every 31 um in every row, are left to the repair stage's buffers and hold cells
+and to plain fill. Decap kept one cell in two left gaps no wider than a cell, where the repair
+stage of run r27 could not place five clock buffers that it had sized up.
+The antenna rounds and the repair stage take out and put back plain fill alone.
+
+.. list-table:: Decap by region (run r28, estimates)
+   :header-rows: 1
+   :widths: 34 10 14 10 16 16
+
+   * - Region
+     - Share kept
+     - Free sites taken
+     - Cells
+     - Drawn oxide (pF)
+     - Simulated (pF)
+   * - accumulator strips, the channels between the two macros of each slice
+     - 0.5
+     - 48.7%
+     - 9,990
+     - 458
+     - 339
+   * - centre: FFT column, band between the slices, detector
+     - 0.4
+     - 38.8%
+     - 43,343
+     - 2,018
+     - 1,492
+   * - west column: symbol buffers, capture and chirp
+     - 0.25
+     - 24.9%
+     - 4,649
+     - 211
+     - 156
+   * - south-east quadrant
+     - 0.1
+     - 10.7%
+     - 8,678
+     - 407
+     - 301
+   * - total
+     -
+     -
+     - 66,660
+     - 3,094
+     - 2,288
+
+The capacitance of a cell is taken from the kit's device sizes. ``sg13g2_decap_8`` holds an NMOS
+of 0.84 by 1 um and a PMOS of 2 by 1 um, each tied in inversion, and the oxide thickness of the
+kit's models (2.24 nm for the NMOS, 1.97 nm for the PMOS) gives 15.4 and 17.5 fF/um2, so 48.0 fF
+for the cell and 24.0 fF for ``sg13g2_decap_4``. An ngspice AC analysis of each cell at 1.2 V with
+the typical models gives 35.5 and 17.9 fF, about 0.74 of the drawn figure, because it takes the
+effective channel size and the inversion charge into account. ``scripts/decap_estimate.py`` gives
+both from the decap report of the routing stage.
+
+One cycle of the symbol-2 burst at its counted power (143.08 mW in run r25) draws
+143.08 mW x 10 ns / 1.2 V = 1.19 nC. That charge alone would leave 385 mV of droop on the decap's
+drawn capacitance and 521 mV on the simulated one, so the decap supplies the fast part of the step
+within a cycle and the grid and pads the rest. The decap adds 51.0 uW of leakage at the typical
+corner by the Liberty (791 pW a ``sg13g2_decap_8``), and the spare cells 0.15 uW. No dynamic IR
+analysis was run, and every figure here is an estimate.
+
+Metal-only changes
+==================
+
+The base layers hold spare cells and a metal revision field, so that a late fix can be made in the
+metal and via layers alone, on the final database of a release, and judged by sign-off's
+``frozen`` check with the base layers kept.
+
+Spare cells
+-----------
+
+Spare groups stand on a regular grid over the core. The 2,560 um core is divided into nine columns
+and nine rows, the fewest that keep the pitch under 300 um, which gives a pitch of 284.4 um. Every
+point of the core then lies within 201 um of a grid point. A grid point on a macro or its halo moves
+up to 40 um to free rows, and is dropped where none lie that close. A grid of 150 um, which would
+keep every register within about 105 um, would need about 96 groups and 2% of the cell area, more
+than the cell-area target leaves. On the placement of run r27, 59 groups stand and the farthest
+register lies 216.7 um from its group.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - most used cell of the netlist
+   * - ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 1 each
+     - inversion and gating
+   * - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - adders and comparators
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select and hold
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - AND-OR and OR-AND logic
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long or loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register of the scan family the design uses
+   * - ``sg13g2_tielo``
+     - 4
+     - ties of the 30 inputs, at most 8 pins each
+
+A group covers 210.4 um2. Every input is tied low, so the flip-flop is held in reset with its clock
+low, and every output is left open. The gates and tie cells are ``dont_touch``. The flip-flop is
+not, because a ``dont_touch`` flip-flop stops the tree builder. It is on no scan chain, and the
+placement check leaves its clock pin out of the unclocked registers by name. Beside each tie cell
+of the revision field stands a tie cell of the other value. Every spare instance is named
+``spare_*``.
+
+The groups are created after global placement, so that the logic legalizes around them. Each stage
+after that checks that every spare cell is still there with its master before it writes its
+database. The final stage lists each spare cell with its master, place and orientation in
+``spare_cells.txt``, which the hand-off set carries.
+
+A metal-only change adds no cell, so it cannot add a diode. A new wire from a spare cell is routed
+with its long run on Metal4 or Metal5 and only short Metal2 and Metal3 pieces at the pins, so that
+the gate joins its driver's diffusion on the layer that carries the charge of the long run. A net
+that still breaks the antenna rule moves its run up one layer, and the router's antenna check and
+the kit's antenna deck judge the result.
+
+Revision field
+--------------
+
+``ID[3:0]`` is driven by four tie cells of its own, ``u_core.u_regs.u_revision.u_bit0`` (low) and
+``u_bit1`` to ``u_bit3`` (high), instantiated in ``hanoi_revision``, which gives 0xE in the base
+layers. Synthesis keeps them as instantiated. They are made ``dont_touch`` in the floorplan stage
+before any tie repair, so that ``repair_tie_fanout`` and the tie sharing leave them and their pins
+as they are, and they are released only for the supply connection. A metal revision moves the wire
+of a bit from its tie cell to the spare tie cell beside it.
+
 Timing budgets
 ==============
 
@@ -944,6 +1091,16 @@ offset of about 0.69 ns against a need of 0.64 + 0.05 + 0.05 - 0.12 = 0.62 ns (t
 hold uncertainty, OCV and minimum clock-to-Q at the fast corner). Both corners are checked in
 sign-off, and hold buffers cover any remainder. The offset also applies to the
 ``BIST_CLK`` pins.
+
+The tree stage first puts delay cells ahead of each macro until it lies within 0.1 ns of its aim.
+Once the leaf passes and legalization have settled the register mean of each branch, the one or
+two cells that drive a macro's clock pins alone are given, singly and then as a pair, the buffer
+or delay cell that brings the macro nearest its aim, or are taken out. In run r28 this left seven
+of the eleven macros within 0.012 ns of 1.5 ns at the slow corner, the FFT delay line at 1.469 ns,
+slice 2's ``u_acc_g1`` at 1.526 ns and symbol buffers 2 and 3 at 1.411 and 1.429 ns. The pass
+judges each change on the placement estimate of the clock nets, whose loads it moves and puts back
+when it tries to take a cell out, and the fresh estimate after the last legalization reads symbol
+buffers 2 and 3 about 0.05 ns later than the pass did.
 
 The write side loses the offset. With the worst ``MEN`` setup of 0.97 ns the registers still have
 10 - 1.5 - 0.97 - 0.3 = 7.2 ns to reach the macro. The read side gains it. With 7.58 ns clock to
