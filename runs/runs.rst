@@ -244,6 +244,33 @@ that decided something is in the file named in the first column.
      - 0 router markers; deck: clean (main and density); extra rules clean on r23's equal GDS
      - 1,193,318
      - databases byte-identical to r22's and r24's; flow 136 minutes, whole invocation 4 hours 23 minutes; SIGNOFF OPEN with the top-layer row alone open, rtl passing, and every own check passing in the same invocation (0 failed); release run SIGNOFF FAIL on the top-layer row alone, rtl passing; 41 hand-off files
+   * - r26 (``r26_rtl_under_load.rst``)
+     - the sign-off rtl check alone on r25's build, three tries at once beside eight busy threads
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - 1,193,318
+     - all three passed in 765 to 808 s, the failure not reproduced; 2,094 RTL and 1,651 netlist registers without a name partner
+   * - r27 (``r27_decap_gaps.rst``)
+     - first build of release 1.2's scripts, stopped in the repair stage
+     - +0.427 (flow's extraction, before repair)
+     - not timed
+     - -0.311 (before repair)
+     - 0
+     - 0 router markers
+     - not measured
+     - spare and revision supply pins on no net, spare flops taken for flops off the chains, both fixed; the repair stage found no room between alternate decap cells, fixed with decap in stripes
+   * - r28 (``r28_release_1_2_build.rst``)
+     - release 1.2's scripts (e6f355f) to the final database; sign-off checks without the GDS
+     - +1.375
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 router markers; drc not run
+     - 1,196,934
+     - every flop paired with the RTL by name, rtl check passed three times under load in 432 to 443 s; 59 spare groups (1.04%), 66,660 decap cells; three SRAM clock offsets further from the aim than in r16
 
 ``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22 and written again, unchanged, in r24 and r25; later
 runs are compared with it.

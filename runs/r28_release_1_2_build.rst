@@ -1,0 +1,153 @@
+======================================================
+r28: release 1.2's scripts built to the final database
+======================================================
+
+Run r28 built the scripts of commit e6f355f from synthesis to the final database at 8 threads, with
+the flops named after their RTL bits, the revision field, 59 spare groups, decap in stripes before
+the first detailed route, and the macro offset pass after legalization. Its databases up to the
+placement are byte-identical to r27's. The GDS stage, the sign-off command's drc, lvs, gatesim,
+bench and mutant checks and the project's own checks were not run on it in this run.
+
+Flow
+====
+
+Placement put the spare groups and tie cells in as in r27 (59 groups, 948 cells, 12,446.8 um2,
+the farthest register 216.7 um from a group, 1,306 and 16 shared tie cells). The tree stage took
+1,589 s, 12 minutes more than r25's, most of it in the macro offset pass. The routing stage kept
+66,660 decap cells and routed with no router violation. The repair stage placed its 124 new and
+resized cells among the decap stripes::
+
+    routed    slow setup   0.409 hold  -0.341  fast setup   3.626 hold  -0.190
+    eco       slow setup   0.407 hold   0.020  fast setup   3.626 hold   0.031
+    nets buffered at their drivers 6
+    delay cells on hold endpoints 89
+    clock pins over the slew limit after sizing 30
+
+The routed database held more hold misses than r25's (-0.341 against -0.047 ns at the slow
+corner), which the repair stage closed with 89 delay cells against 25. Thirty register clock pins
+of the FFT delay line stay over 0.15 ns at the slow corner after sizing, against 6 in r25. The
+sign-off limit holds at the typical corner, where the clocks check is still to run.
+
+Sign-off checks run
+===================
+
+``signoff run -j 6 --only`` ran the logic, layout and timing checks that need no GDS on the final
+database, beside the loaded rtl runs below::
+
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  crossings    12 of 12 items passed, 112 s
+    PASS  antenna      1 of 1 items passed, 133 s
+    PASS  placement    3 of 3 items passed, 264 s
+    PASS  parasitics   3 of 3 items passed, 381 s
+    PASS  electrical   28 of 28 items passed, 381 s
+    PASS  slack        60 of 60 items passed, 385 s
+    PASS  corners      15 of 15 items passed, 388 s
+    PASS  grid         11 of 11 items passed, 482 s
+
+The spare cells, the decap and the revision tie cells pass structure, placement and grid with no
+entry of their own.
+
+The rtl check under load
+========================
+
+As in r26, ``signoff run -j 8 --only rtl`` ran three times at once beside eight busy threads, now
+also beside the sign-off run above and the GDS stage. All three passed, in 432 to 443 s against
+765 to 808 s for r25's netlist under the lighter load of r26::
+
+    try 1: PASS  rtl          7 of 7 items passed, 432 s
+    try 2: PASS  rtl          7 of 7 items passed, 438 s
+    try 3: PASS  rtl          7 of 7 items passed, 443 s
+
+.. list-table:: Pairing with the RTL (``scripts/register_names.py``) and the check's proof
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - r25
+     - r28
+   * - netlist flops paired with an RTL register by name
+     - 7,125
+     - 8,770 (all)
+   * - RTL registers left without a name partner
+     - 2,094
+     - 449 (162 constant, 146 unread, 141 merged)
+   * - netlist registers left without a name partner
+     - 1,651
+     - 6 lockup latches
+   * - spare flip-flops, counted apart
+     - none
+     - 59
+   * - registers' next states proved by the check
+     - 9,229 of 9,261
+     - 9,139 of 9,171
+   * - compare points left to random cycles
+     - 32 of 30,260
+     - 32 of 29,774
+
+The 32 points left to random cycles are bits 11 to 14 of ``u_core.u_report.flag_word`` in both.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - r25 (release 1.1)
+     - r28
+   * - Cell area without spare, decap and fill cells
+     - 1,193,318 um2
+     - 1,196,934 um2
+   * - Utilization, cells and macros over the core
+     - 52.42%
+     - 52.48%
+   * - Spare cells (with their tie cells)
+     - none
+     - 948, 12,446.8 um2 (1.04%)
+   * - Decap cells
+     - none
+     - 66,660, 822,685 um2
+   * - Tie cells for the logic, and of the revision field
+     - 1,322
+     - 1,322, and 4
+   * - Hold delay cells, antenna diodes
+     - 2,330, 2,265
+     - 2,332, 2,279
+   * - Setup func / bist at slow, shift at slow
+     - +0.803 / +0.803, +0.900 ns
+     - +1.375 / +1.375, +1.038 ns
+   * - Hold at fast (every mode), at slow
+     - +0.039, +0.054 ns
+     - +0.031, +0.020 ns
+   * - Clock spread within a branch at slow: core_clk, FFT, 813-sink branch, slice 0, 1, 2
+     - 0.706, 0.252, 0.075, 0.347, 0.419, 0.135 ns
+     - 0.795, 0.147, 0.079, 0.317, 0.245, 0.110 ns
+   * - SRAM clock offsets at slow, aim 1.5 ns: FFT delay line, slice 0, slice 1, slice 2
+     - 1.632, 1.559, 1.410, 1.511 ns
+     - 1.469, 1.498 and 1.496, 1.501 and 1.500, 1.495 and 1.526 ns
+   * - SRAM clock offsets at slow: symbol buffers 0 to 3
+     - 1.528, 1.515, 1.555, 1.555 ns
+     - 1.488, 1.492, 1.411, 1.429 ns
+   * - Worst func setup path at slow
+     - ``spi_csn`` to ``u_csn_sync.sync_first_reg``
+     - the same path, then ``u_capture.word_q[24]_reg`` to ``u_dechirp.partial_high[2][15]_reg`` (+1.581 ns)
+
+Release 1.0 (r16) left the offsets 0.142, 0.039, 0.009, 0.012, 0.085, 0.088, 0.040 and 0.042 ns
+from the aim. r28 is within those distances for the FFT delay line, both slice 0 and slice 1
+macros, slice 2's ``u_acc_g0`` and symbol buffers 0 and 1, and further for slice 2's
+``u_acc_g1`` (0.026 ns), symbol buffer 2 (0.089 ns) and symbol buffer 3 (0.071 ns). The pass
+judged symbol buffers 2 and 3 at 0.04 ns late, but its trials move clock loads and put them back on
+the placement estimate, and the fresh estimate after the last legalization reads them about 0.05 ns
+later. The spread of the core_clk branch (0.795 against 0.706 ns) and of the 813-sink branch (0.079
+against 0.075 ns) is worse than r25's, the others better.
+
+Not run
+=======
+
+The GDS, drc with the Metal1 density, lvs, gatesim, bench, coverage and mutants on this build, the
+power, ir, clocks, macros, routing, sdc, constrained and exceptions checks where the listing above
+ends, and the own checks (scan shift, four-state, layout, grid IR and current density) come with
+release 1.2's sign-off run in a fresh clone.

@@ -18,7 +18,9 @@ symbol buffers and the FFT delay line in the west column.
 ## Targets and results
 
 The design is not signed off (section Known weaknesses). The RTL is frozen at commit 43e51f8, and
-a later RTL change needs a reason from a report, a review or a failing test. The outline, a
+a later RTL change needs a reason from a report, a review or a failing test. The one change since
+is the metal revision field of release 1.2 (commit 47f26b8), because a metal-only change must be
+able to mark its revision in `ID[3:0]`. The outline, a
 3,280 um square die with a 2,560 um core, was fixed at RTL freeze for a utilization of 53%.
 Release 1.1 keeps it, so utilization falls with the cell area.
 
@@ -64,14 +66,22 @@ notes, sections Release 1.0 and Release 1.1.
 | 1.0 | a81e79a (design files of fdb6258) | r16, r17, r18 | r18 | SIGNOFF OPEN in r16 and r18, SIGNOFF FAIL in the release run r17, both on the top-layer row | +0.438 ns, 134.4 mW, 1,279,593 um2 |
 | 1.1 | 23d1b8f (design files of 3aaff2e) | r21, r22, r24, r25 | r25 | SIGNOFF OPEN in r22 and r25 with the top-layer row open, SIGNOFF FAIL in r24 on the rtl check, release runs SIGNOFF FAIL on that row (r22's first also on rtl) | +0.803 ns, 119.24 mW, 1,193,318 um2 |
 
+Release 1.2 adds to the same RTL the means for a metal-only change: 59 spare groups, the metal
+revision field and decap before the first detailed route (Hanoi-CPD specification, sections
+Decoupling and Metal-only changes), and a synthesis that keeps every flop's RTL name. Run r28 built
+its scripts to the final database (record of r28). Its sign-off run in a fresh clone has not been
+made, so the table above is still release 1.1's.
+
 ## Known weaknesses
 
 - The sign-off routing check counts the pad cells' bond-pad pins on TopMetal2 as signal nets above
   Metal5. Its top-layer row, the one item of `signoff/pending`, is a fault of the command, and
   `make check-layout` stands in (pass on r25).
 - The sign-off rtl check failed in r24's sign-off run and in r22's first release run, and passed in
-  seven other runs on the same netlist and RTL. Both failures had other work beside the command, and
-  the cause was not found (Hanoi-CPD release notes, section Release 1.1).
+  seven other runs on the same netlist and RTL. Both failures had other work beside the command.
+  Three loaded runs of the check alone on that netlist passed (record of r26). Its search for
+  registers that names do not pair stops after 30 minutes, and 2,094 of that netlist's RTL
+  registers did not pair by name. From release 1.2 every flop keeps its RTL name.
 - Mutant 113 (`u_core.u_detect.in_valid` held at 1 as the noise sum's enable, `rtl/hanoi_detect.sv`
   line 219) survives (r17, r20, r22, r24 and r25). A reading of the RTL, not a proof, finds that it
   changes no port in any state reached from reset (Hanoi-CPD release notes, section Release 1.0).
@@ -87,7 +97,11 @@ notes, sections Release 1.0 and Release 1.1.
   and 16 `sg13g2_tielo` for 9,424 pins in r22).
 - Late clock subtrees keep the core_clk branch's spread at 0.71 ns and slice 1's at 0.42 ns at the
   slow corner (r22). Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim than
-  in r16, within the 0.1 ns balancing tolerance (record of r20).
+  in r16, within the 0.1 ns balancing tolerance (record of r20). The macro pass of release 1.2
+  brings seven within 0.012 ns, but slice 2's `u_acc_g1` and symbol buffers 2 and 3 stay further
+  than in r16, at 1.526, 1.411 and 1.429 ns (r28, after three forms of the pass). The pass judges
+  them on a placement estimate that reads symbol buffers 2 and 3 about 0.05 ns early, and the delay
+  cells step by about 0.2 ns.
 - The Booth partial-product code is written twice, in the accumulator and in the FFT multiplier.
 - Verilator applies an asynchronous reset only on its falling edge, so the bench drops `rst_n` once
   after power-up, with `spi_csn` pulsed, to make every reset net fall.
@@ -126,10 +140,11 @@ After `make signoff`,
 
     make handoff
 
-collects the GDS, netlists, LEF, Liberty, SPEF, SDC, the own checks' reports, the `gatesim` BIST
-logs and a `MANIFEST` of sizes and SHA-256 sums in `build/hanoi/handoff/` (Hanoi-CPD integration
+collects the GDS, netlists, LEF, Liberty, SPEF, SDC, the spare-cell list, the own checks' reports,
+the `gatesim` BIST logs and a `MANIFEST` of sizes and SHA-256 sums in `build/hanoi/handoff/` (Hanoi-CPD integration
 notes, section Hand-off views). `make paths` reports the worst paths of every mode, `make density`
-the placed cell density in 100 um bins, `make cells` the cells by class, and `make sram-power` the
+the placed cell density in 100 um bins, `make metal-density` the metal density of the GDS,
+`make cells` the cells by class (spare and decap cells apart), and `make sram-power` the
 counted SRAM power that the grid check reads (`scripts/sram_power.tsv`).
 
 The flow needs the `signoff` command (`signoff/hanoi.toml`, limits in `signoff/hanoi.limits.toml`),
