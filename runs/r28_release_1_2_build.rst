@@ -45,9 +45,36 @@ database, beside the loaded rtl runs below::
     PASS  slack        60 of 60 items passed, 385 s
     PASS  corners      15 of 15 items passed, 388 s
     PASS  grid         11 of 11 items passed, 482 s
+    PASS  macros       15 of 15 items passed, 661 s
+    PASS  power        5 of 5 items passed, 662 s
+    PASS  constrained  26 of 26 items passed, 677 s
+    PASS  exceptions   3 of 3 items passed, 678 s
+    FAIL  clocks       23 of 27 items passed, 678 s
+            fail slew/func/typ_1p20V_25C: 243.62 ps (at most 150), u_core.u_symbuf.u_sb3.bist_data_q_reg/CLK; 1 of 8776 pins over
+            fail port_skew/shift/slow_1p08V_125C/core_clk: 1.2135 ns (at most 1.2), u_core.u_capture.first_half[10]_reg/CLK at 3.024, mean 4.238; 8 of 54 port registers over
+    PASS  sdc          31 of 31 items passed, 678 s
+    OPEN  routing      5 of 6 items passed, 885 s
+    PASS  ir           2 of 2 items passed, 1005 s
 
 The spare cells, the decap and the revision tie cells pass structure, placement and grid with no
-entry of their own.
+entry of their own. The routing check's open row is the top-layer row of every earlier run.
+
+The clocks check fails twice, and both must be fixed before the release run. The clock pin of
+``u_core.u_symbuf.u_sb3.bist_data_q_reg`` (the same pin fails in func, shift and bist) reads
+243.6 ps at the typical corner behind a ``sg13g2_buf_16`` leaf delay buffer that drives two
+registers and an antenna diode that the routing stage put on the net. The repair stage adds a
+buffer beside a register whose clock slew is over 0.15 ns at the slow corner behind the largest
+buffer, yet it added none, and left 30 clock pins over that figure at the slow corner. Why this
+pin was not taken is not yet found. In shift mode
+eight of the 54 ``smp_clk`` port registers of the capture stage are clocked up to 1.2135 ns ahead
+of their mean against 1.2 ns. The tree's register target rose from 5.307 to 5.430 ns, and the
+test-mode delay ahead of the sample clock mux took 10 delay cells against 17 in r25.
+
+The power check passed, but the power of the sign-off window rose from 136.34 to 139.27 mW with
+the counted SRAM power, which is 122.17 mW by the Liberty against r25's 119.24 mW. Release 1.2
+allows only the added cells' leakage on top (0.05 mW, almost all of it the decap's). The pad
+power rose from 5.90 to 8.67 mW and the switching power from 32.79 to 35.37 mW, while leakage rose
+by the expected 0.05 mW. The cause was not looked for in this run.
 
 The rtl check under load
 ========================
@@ -131,6 +158,18 @@ Before and after
    * - SRAM clock offsets at slow: symbol buffers 0 to 3
      - 1.528, 1.515, 1.555, 1.555 ns
      - 1.488, 1.492, 1.411, 1.429 ns
+   * - Power in the sign-off window, counted and by the Liberty; clock network (estimates)
+     - 136.34 and 119.24 mW; 24.28 mW
+     - 139.27 and 122.17 mW; 24.29 mW
+   * - Pad power, switching power, leakage (estimates)
+     - 5.90, 32.79, 0.022 mW
+     - 8.67, 35.37, 0.074 mW
+   * - Static IR drop at the sign-off peak (estimate)
+     - 0.733% (8.79 mV)
+     - 0.725% (8.70 mV)
+   * - Signal wire length
+     - 3,849,547 um
+     - 3,886,399 um
    * - Worst func setup path at slow
      - ``spi_csn`` to ``u_csn_sync.sync_first_reg``
      - the same path, then ``u_capture.word_q[24]_reg`` to ``u_dechirp.partial_high[2][15]_reg`` (+1.581 ns)
@@ -147,7 +186,6 @@ against 0.075 ns) is worse than r25's, the others better.
 Not run
 =======
 
-The GDS, drc with the Metal1 density, lvs, gatesim, bench, coverage and mutants on this build, the
-power, ir, clocks, macros, routing, sdc, constrained and exceptions checks where the listing above
-ends, and the own checks (scan shift, four-state, layout, grid IR and current density) come with
-release 1.2's sign-off run in a fresh clone.
+drc with the Metal1 density, lvs, gatesim, bench, coverage and mutants on this build, and the own
+checks (scan shift, four-state, layout, grid IR and current density) were not run. They come with
+release 1.2's sign-off run in a fresh clone, after the two clock failures above are fixed.

@@ -70,7 +70,11 @@ Release 1.2 adds to the same RTL the means for a metal-only change: 59 spare gro
 revision field and decap before the first detailed route (Hanoi-CPD specification, sections
 Decoupling and Metal-only changes), and a synthesis that keeps every flop's RTL name. Run r28 built
 its scripts to the final database (record of r28). Its sign-off run in a fresh clone has not been
-made, so the table above is still release 1.1's.
+made, so the table above is still release 1.1's. Open before that run: on r28 the clocks check
+fails on one clock pin's slew (243.6 ps against 150 at the typical corner) and on the shift-mode
+skew of the capture port registers (1.2135 ns against 1.2), and the power of the sign-off window
+by the Liberty rose to 122.17 mW against release 1.1's 119.24 mW, more than the 0.05 mW of the
+added cells' leakage.
 
 ## Known weaknesses
 
