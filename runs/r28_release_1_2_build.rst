@@ -73,8 +73,11 @@ test-mode delay ahead of the sample clock mux took 10 delay cells against 17 in 
 The power check passed, but the power of the sign-off window rose from 136.34 to 139.27 mW with
 the counted SRAM power, which is 122.17 mW by the Liberty against r25's 119.24 mW. Release 1.2
 allows only the added cells' leakage on top (0.05 mW, almost all of it the decap's). The pad
-power rose from 5.90 to 8.67 mW and the switching power from 32.79 to 35.37 mW, while leakage rose
-by the expected 0.05 mW. The cause was not looked for in this run.
+power rose from 5.90 to 8.67 mW, 3.01 mW of it in the ``scan_out[1]`` pad: the stitching by
+location now ends chain 1 on ``u_core.bin_pos[1]_reg``, which toggles every cycle of a burst and
+drives the pad's 10 pF in func mode, where r25's chain 1 ended on the quiet
+``u_core.symbuf_clear_reg``. Leakage rose by the expected 0.05 mW. The chain ends are to be chosen
+among registers that hold still in a burst.
 
 The rtl check under load
 ========================

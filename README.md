@@ -74,7 +74,8 @@ made, so the table above is still release 1.1's. Open before that run: on r28 th
 fails on one clock pin's slew (243.6 ps against 150 at the typical corner) and on the shift-mode
 skew of the capture port registers (1.2135 ns against 1.2), and the power of the sign-off window
 by the Liberty rose to 122.17 mW against release 1.1's 119.24 mW, more than the 0.05 mW of the
-added cells' leakage.
+added cells' leakage, because scan chain 1 now ends on a register that toggles in every burst
+cycle and drives the `scan_out[1]` pad (3.0 mW).
 
 ## Known weaknesses
 
