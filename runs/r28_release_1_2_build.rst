@@ -5,8 +5,9 @@ r28: release 1.2's scripts built to the final database
 Run r28 built the scripts of commit e6f355f from synthesis to the final database at 8 threads, with
 the flops named after their RTL bits, the revision field, 59 spare groups, decap in stripes before
 the first detailed route, and the macro offset pass after legalization. Its databases up to the
-placement are byte-identical to r27's. The GDS stage, the sign-off command's drc, lvs, gatesim,
-bench and mutant checks and the project's own checks were not run on it in this run.
+placement are byte-identical to r27's. The GDS script ran on its final DEF by hand, since a copied
+build's stamps name another folder and ``make gds`` began to rebuild the stages, identically, from
+the floorplan.
 
 Flow
 ====
@@ -118,6 +119,21 @@ also beside the sign-off run above and the GDS stage. All three passed, in 432 t
 
 The 32 points left to random cycles are bits 11 to 14 of ``u_core.u_report.flag_word`` in both.
 
+Own checks and the GDS
+======================
+
+``make scan-shift four-state check-layout`` on the final database passed, once the scan shift
+check left the spare flops out by name as the floorplan check does (its first run failed on the 59
+spare flops, taken for scan flops on no chain)::
+
+    scan shift: 4 chains, lengths 2192 2193 2192 2193, spread 0.05%, 105 s, PASS
+    four state: 23 outputs, 1000 samples after rst_n release, 0 with X or Z, 20 s, PASS
+    layout checks: PASS, 11 passed (27 s)
+
+The GDS stage filled Metal1 over 11.8% of the die against 15.8% in r25, since the decap rows take
+no fill, and ``make metal-density`` read the metals, drawn and fill, as 42.44% (Metal1, 43.84% in
+r25), 37.17%, 48.08%, 50.39% and 53.06% (Metal2 to Metal5) of the die.
+
 Before and after
 ================
 
@@ -189,6 +205,6 @@ against 0.075 ns) is worse than r25's, the others better.
 Not run
 =======
 
-drc with the Metal1 density, lvs, gatesim, bench, coverage and mutants on this build, and the own
-checks (scan shift, four-state, layout, grid IR and current density) were not run. They come with
-release 1.2's sign-off run in a fresh clone, after the two clock failures above are fixed.
+drc, lvs, gatesim, bench, coverage and mutants on this build, the grid IR and current-density
+checks of the project, the views and the hand-off set were not run. They come with release 1.2's
+sign-off run in a fresh clone, after the two clock failures and the chain end above are fixed.

@@ -159,10 +159,15 @@ def trace_chains(instances, assigns, outputs):
         chains.append({"flops": flops, "latches": latches, "inverted": inverted,
                        "cycles": shift_cycles(stages)})
 
-    scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    # Spare flip-flops stay off the chains until a metal-only change uses them,
+    # so they are left out by name and must be on none.
+    scan_flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins and not name.startswith("spare")}
     chained = [name for chain in chains for name in chain["flops"]]
     if len(set(chained)) != len(chained):
         fail("a flop is on two chains")
+    spares = sorted(name for name in chained if name.startswith("spare"))
+    if spares:
+        fail(f"{len(spares)} spare flops are on a chain, the first is {spares[0]}")
     missing = sorted(scan_flops - set(chained))
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, the first is {missing[0]}")

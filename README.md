@@ -20,8 +20,8 @@ symbol buffers and the FFT delay line in the west column.
 The design is not signed off (section Known weaknesses). The RTL is frozen at commit 43e51f8, and
 a later RTL change needs a reason from a report, a review or a failing test. The one change since
 is the metal revision field of release 1.2 (commit 47f26b8), because a metal-only change must be
-able to mark its revision in `ID[3:0]`. The outline, a
-3,280 um square die with a 2,560 um core, was fixed at RTL freeze for a utilization of 53%.
+able to mark its revision in `ID[3:0]`. The outline, a 3,280 um square die with a 2,560 um core,
+was fixed at RTL freeze for a utilization of 53%.
 Release 1.1 keeps it, so utilization falls with the cell area.
 
 The figures come from run r25, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
