@@ -3,7 +3,7 @@ set_case_analysis 0 [get_ports test_mode] ;# strapped low on the board outside t
 set_case_analysis 0 [get_ports scan_en] ;# low except during scan shift
 
 # core clock
-# the tree feeds the SRAM clock pins about 1.4 ns ahead of the register leaves for the macros'
+# the tree feeds the SRAM clock pins 1.5 ns ahead of the register leaves for the macros'
 # input hold, so no latency is set for them here
 create_clock -name core_clk -period 10 [get_ports core_clk]
 

@@ -1,10 +1,10 @@
 source [file dirname [info script]]/common.tcl
 load_stage $build_dir/4_1_cts.odb
 
-# Port delays are read again against the built tree, so that they count from
-# the mean register arrival of each clock.
-set ::clock_tree_built 1
+# The functional constraints are read again and the clocks propagated, so that
+# repair times against the built tree, SRAM clock offsets included.
 read_constraints
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use_cells
 set report_dir $build_dir/reports

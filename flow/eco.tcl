@@ -4,8 +4,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/hold.tcl
 source [file dirname [info script]]/route_rounds.tcl
 load_stage $build_dir/5_2_route.odb
-set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use_cells
 set block [ord::get_db_block]
@@ -95,7 +95,6 @@ proc electrical_violators {} {
 }
 
 # timing on the routed wires
-set_propagated_clock [all_clocks]
 set_false_path -hold -to [get_ports {rpt_data[*] rpt_valid}]
 extract $build_dir/eco_input.odb routed
 set summary [list [timing_summary routed]]

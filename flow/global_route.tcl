@@ -1,8 +1,8 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/hold.tcl
 load_stage $build_dir/4_3_shift_hold.odb
-set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use_cells
 set block [ord::get_db_block]
@@ -85,7 +85,6 @@ global_connect
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/grt_congestion.rpt \
   -verbose
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -14,7 +14,6 @@ foreach master $sram_masters {
 }
 read_db $build_dir/final.odb
 
-set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $views_dir/${design}_$mode.sdc

@@ -8,7 +8,6 @@ set report_dir $build_dir/reports
 # SPI and divider trees meet registers of the core tree, whose latency is
 # 2 to 3 ns longer. Those paths get their hold repair here, under the shift
 # constraints alone, and the functional repair before and after leaves them be.
-set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -41,7 +41,6 @@ unset text
 read_spef $spef
 
 # functional constraints
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

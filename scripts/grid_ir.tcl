@@ -70,6 +70,7 @@ if {[catch {
   }
   read_db $::env(IR_ODB)
   read_constraints
+  set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
 
   # parasitics

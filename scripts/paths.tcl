@@ -10,7 +10,6 @@ foreach master $sram_masters {
 read_db $::env(PATHS_ODB)
 read_spef $::env(PATHS_SPEF)
 
-set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1

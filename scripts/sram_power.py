@@ -359,6 +359,7 @@ foreach master $sram_masters {{
 }}
 read_db {odb}
 read_constraints
+set_propagated_clock [all_clocks]
 set routed 0
 foreach net [[ord::get_db_block] getNets] {{
   if {{[$net getWire] != "NULL"}} {{
