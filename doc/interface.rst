@@ -53,7 +53,7 @@ Ports
      - in
      - west
      - ``sg13g2_IOPadIn``
-     - 2 MHz forwarded clock, 50% duty cycle
+     - 2 MHz ± 100 ppm forwarded clock, 50% duty cycle
    * - ``smp_data[11:0]``
      - in
      - west
@@ -441,7 +441,8 @@ recovery and removal times of the synchronizer. Within the margin the synchroniz
 count that edge, so the first transfer taken can move by one ``smp_clk`` period.
 
 After ``CAP_RST`` is released the sample port waits for a word with ``smp_frame`` high. After
-``DP_RST`` is released the next completed symbol is symbol 0 of a new block.
+``DP_RST`` is released, the first symbol buffered after the edge that performs the release is
+symbol 0 of a new block, and a symbol buffered at or before that edge is not processed.
 
 Outcomes of concurrent requests
 ===============================
@@ -473,7 +474,9 @@ Outcomes of concurrent requests
      - The value held at the core edge where the read request is taken.
    * - ``CAP_RST`` asserted during a symbol
      - The symbol is abandoned and the symbol index is cleared. The unfinished block is cancelled.
-       A block whose last sample was buffered before the reset is processed and reported.
+       A block whose last sample was buffered before the reset is processed and reported. A word
+       buffered no later than one cycle after the edge that performs the write is kept, and later
+       words are ignored.
    * - ``CAP_RST`` released, toggle at either value
      - No stale word is taken. Words whose ``E0`` falls after the release edge follow the capture
        rules. Words with ``smp_frame`` low are discarded and counted until one with
@@ -542,11 +545,10 @@ goes on from the state it has reached.
    * - Port
      - Behaviour
    * - ``smp_data``, ``smp_frame``
-     - A word is taken in every ``core_clk`` period, I and ``smp_frame`` at the rising edge and Q at
-       the following falling edge. A word with ``smp_frame`` high that follows channel 15 restarts
-       the symbol at sample 0, so a symbol cannot pass from one sample to the next. A burst can
-       therefore start in test mode only for a symbol that was in its last sample when
-       ``test_mode`` rose.
+     - The words taken, their data and their framing are not specified. The take follows the
+       capture toggle through the two stages of the synchronizer, while the held word is reloaded
+       at every falling ``core_clk`` edge. ``E0`` and the buffering edge have no meaning for a word
+       in test mode.
    * - ``smp_clk``, ``spi_sck``, ``spi_csn``
      - Not used.
    * - ``spi_mosi``, ``spi_miso``

@@ -405,8 +405,10 @@ The channel and sample counters follow these rules:
 6. Buffering of channel 15 of sample 127 completes the symbol. The banks swap and a burst starts.
 
 Words that arrive while a pin reset, a capture reset or BIST holds capture are ignored and are not
-counted as dropped. ``DROPPED`` counts discarded words and saturates at 0xFFFF. The words of an
-abandoned symbol that were already buffered are not counted.
+counted as dropped. ``DROPPED`` counts discarded words and saturates at 0xFFFF. A discarded word
+is counted in ``DROPPED`` at edge ``E0 + 4``, and ``FRAME_ERR`` is set for a missing or misplaced
+frame (rules 4 and 5) at the same edge. The words of an abandoned symbol that were already buffered
+are not counted.
 
 Symbols and blocks
 ==================
@@ -443,7 +445,7 @@ symbol 3 of a block.
    * - at most 2,197
      - last FFT bin
    * - at most 2,250
-     - channel 15's decision registered (2,215 planned), ``PROC_CYCLES`` loaded
+     - channel 15's decision registered (2,210, the same for every block), ``PROC_CYCLES`` loaded
    * - 2,397.5
      - first rising edge of ``rpt_clk``
    * - 2,400
