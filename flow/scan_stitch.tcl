@@ -139,11 +139,22 @@ foreach members $chains {
 }
 set chains $ordered
 
-# end each chain on a register with a reset
+# end each chain on a quiet register with a reset
 # Run r08: every chain ended on a core register whose reset pin is tied, so
-# scan_out stayed unknown after reset in func mode. The register with a real
-# reset nearest to the chain's last register moves to the end of its run; it
-# is on the same clock tree, so no latch is added.
+# scan_out stayed unknown after reset in func mode. Run r28: chain 1 ended on
+# u_core.bin_pos[1]_reg, which changes in every cycle of a burst, and its
+# scan_out pad drew 3.0 mW of the sign-off window's power. The register with a
+# real reset that holds still in functional use (chain_end_quiet) nearest to
+# the chain's last register moves to the end of its run; it is on the same
+# clock tree, so no latch is added.
+proc is_quiet {inst} {
+  foreach pattern $::chain_end_quiet {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc has_reset {inst} {
   set pin [$inst findITerm RESET_B]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
@@ -169,7 +180,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
     set inst [lindex $member 0]
-    if {![has_reset $inst] || [string match $chain_end_excluded [$inst getName]]} {
+    if {![has_reset $inst] || ![is_quiet $inst] || [string match $chain_end_excluded [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -180,7 +191,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   if {$best < 0} {
-    error "chain $chain: its last clock tree [lindex $last 3] has no register with a reset"
+    error "chain $chain: its last clock tree [lindex $last 3] has no quiet register with a reset"
   }
   set member [lindex $members $best]
   set members [concat [lreplace $members $best $best] [list $member]]

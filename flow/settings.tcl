@@ -105,6 +105,14 @@ set scan_flops {
 set lockup_latch sg13g2_dllrq_1
 set scan_band_height 60.0
 set chain_end_excluded *sync_first*
+# Registers that hold still in functional use: the SPI-written threshold and
+# scratch registers, the BIST controller and the SRAM wrappers' BIST registers.
+# A chain ends on one of them, because the last register of a chain also
+# drives its scan_out pad, whose board load is switched at each of its changes.
+set chain_end_quiet {
+  u_core.u_regs.thresh* u_core.u_regs.scratch* u_core.u_bist.*
+  *.bist_en_q_reg *.bist_men_q_reg *.bist_wen_q_reg *.bist_ren_q_reg *.bist_fail_reg
+}
 
 # power grid
 set rail_width 0.44
