@@ -416,31 +416,17 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 # core tree into the tree built for smp_clk. In run r07 its port registers were
 # then clocked 1.8 ns ahead of the mean of the core_clk port registers in the
 # shift mode (limit 1.2 ns). Delay cells go in front of the mux's core_clk input
-# until the registers below it would reach the register target in test mode
-# too. The delay lies on the test path only. The test-mode latency is the
-# arrival at that input plus the tree below the mux, which is measured from
-# smp_clk: register mean less the arrival at the functional input.
-proc clock_arrival {iterm clock_name scene} {
-  set clock [sta::find_clock $clock_name]
-  set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp "^\\S+ (\\S+) \\S+ $clock_name (\[v^\]) \\(clock prop\\)" [$path tag] -> path_scene edge]} {
-      continue
-    }
-    if {$path_scene ne $scene} {
-      continue
-    }
-    set time [expr {([$path arrival] - [$clock time [expr {$edge eq "^" ? "rise" : "fall"}]]) * 1e9}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  $paths finish
-  return $latest
-}
+# until the registers below it reach the register target in test mode too.
+# The delay lies on the test path only.
+# Run r28: the tree below the sample mux has a rising branch (first_half, 4.4
+# ns in test mode) and a falling branch behind an inverter (held_word, 5.7 ns),
+# and the pass brought the mean of all 44 registers, which the falling branch
+# outweighs, to the target. The port registers of the rising branch were then
+# 1.2135 ns ahead of the mean of the port registers at sign-off (limit 1.2).
+# The latencies are therefore read with test_mode at 1, and the midpoint of
+# the earliest and the latest register on a port path below the mux is brought
+# to the target, so that both branches lie within the same distance of it.
+
 # registers below a clock mux instance, through buffers and inverters
 proc registers_below {inst} {
   global register_pins
@@ -461,6 +447,76 @@ proc registers_below {inst} {
     }
   }
   return $registers
+}
+
+# core_clk latencies at the slow corner with test_mode at 1
+proc test_mode_latencies {iterms} {
+  set port [get_ports test_mode]
+  set_case_analysis 1 $port
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach iterm $iterms {
+    set latency [clock_latency $iterm slow]
+    if {$latency eq ""} {
+      set_case_analysis 0 $port
+      error "no core_clk arrival in test mode at [$iterm getName]"
+    }
+    lappend latencies $latency
+  }
+  set_case_analysis 0 $port
+  sta::worst_slack_cmd max
+  return $latencies
+}
+
+# A register is on a port path when a pad reaches its D or SCD pin, or its
+# output reaches a pad, through logic alone (no register, macro or pad between).
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![$master isPad] && ![$master isSequential]}
+}
+proc pad_in_cone {net forward} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isPad]} {
+        return 1
+      }
+      if {![logic_cell $inst]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+proc on_port_path {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {D SCD} && [pad_in_cone $net 0]} {
+      return 1
+    }
+    if {[$iterm isOutputSignal] && [pad_in_cone $net 1]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Run r08: the SPI tree, fed in test mode from an early leaf of the core tree,
@@ -516,7 +572,6 @@ foreach {functional_clock mux_name} $test_muxes {
   }
   foreach test_mux $instances {
     set test_input [$test_mux findITerm A1]
-    set functional_input [$test_mux findITerm A0]
     set registers [registers_below $test_mux]
     if {[llength $registers] == 0} {
       error "no registers below [$test_mux getName]"
@@ -528,21 +583,23 @@ foreach {functional_clock mux_name} $test_muxes {
       }
       set mux_target [expr {$target - $pad_register_early}]
     }
-    for {set pass 0} {$pass < $balance_passes} {incr pass} {
-      sta::worst_slack_cmd max
-      set arrivals {}
-      foreach iterm $registers {
-        set arrival [clock_arrival $iterm $functional_clock slow]
-        if {$arrival eq ""} {
-          error "no $functional_clock arrival at [$iterm getName]"
-        }
-        lappend arrivals $arrival
+    # A copy of a mux whose registers are on no port path aims them all.
+    set aimed {}
+    foreach iterm $registers {
+      if {[on_port_path [$iterm getInst]]} {
+        lappend aimed $iterm
       }
-      set below [expr {[mean $arrivals] - [clock_arrival $functional_input $functional_clock slow]}]
-      set test_latency [expr {[clock_latency $test_input slow] + $below}]
-      set need [expr {$mux_target - $test_latency}]
-      puts [format "%s tree below %s in test mode (%d registers): %.3f ns, %.3f ns short of its target" \
-        $functional_clock [$test_mux getName] [llength $registers] $test_latency $need]
+    }
+    if {[llength $aimed] == 0} {
+      set aimed $registers
+    }
+    for {set pass 0} {$pass < $balance_passes} {incr pass} {
+      set latencies [test_mode_latencies $aimed]
+      set first [tcl::mathfunc::min {*}$latencies]
+      set last [tcl::mathfunc::max {*}$latencies]
+      set need [expr {$mux_target - ($first + $last) / 2.0}]
+      puts [format "%s tree below %s in test mode (%d registers, %d on port paths): %.3f to %.3f ns, %.3f ns short of its target" \
+        $functional_clock [$test_mux getName] [llength $registers] [llength $aimed] $first $last $need]
       set cell [delay_step $need]
       if {$need < $balance_tolerance || $cell eq ""} {
         break
