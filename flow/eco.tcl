@@ -112,12 +112,85 @@ foreach inst [$block getInsts] {
 remove_plain_fill
 global_route -start_incremental
 
-# driver buffers
+# pin locations
 proc iterm_location {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
+
+# clock pin slew
+# The tree stage holds clock pin slew within 0.15 ns at the slow corner on the
+# placement estimate, but sign-off's extraction of run r20's layout found 29
+# register clock pins over its limit of 0.15 ns at the typical corner (up to
+# 0.212 ns), on leaves whose wires detour. Each tree buffer that drives a clock
+# pin over 0.15 ns at the slow corner on the extracted wires is sized up, at
+# most to sg13g2_buf_16. Registers still over behind the largest buffer then
+# get a buffer of their own beside them, since the wire, not the driver, sets
+# their slew. Run r28 looked for those before sizing, so a leaf that was sized
+# up to sg13g2_buf_16 here kept its registers over the limit: sign-off read
+# 243.6 ps at u_core.u_symbuf.u_sb3.bist_data_q_reg. Sizing keeps the
+# extracted wires, which an insertion would cut, so it comes first, and the
+# whole step comes before the other repairs, so that hold repair sees the
+# new clock buffers.
+set clock_slew_limit 0.15
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resized {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drivers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} {
+      continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set index [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+          dict set drivers [$inst getName] [list $inst [lindex $clock_sizes [expr {$index + 1}]]]
+        }
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name entry} $drivers {
+    lassign $entry inst size
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    dict set clock_resized $name $size
+  }
+}
+set clock_over {}
+set far_sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $clock_slew_limit} {
+    continue
+  }
+  set far 0
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq [lindex $clock_sizes end]} {
+      dict lappend far_sinks [[$iterm getNet] getName] $iterm
+      set far 1
+    }
+  }
+  if {!$far} {
+    lappend clock_over [get_full_name $pin]
+  }
+}
+set clock_pin_count 0
+dict for {net_name sinks} $far_sinks {
+  set locations [lmap sink $sinks {iterm_location $sink}]
+  set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / [llength $sinks]}]
+  insert_buffer -net $net_name -load_pins [lmap sink $sinks {$sink getName}] \
+    -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name eco_clock_pin
+  incr clock_pin_count
+}
+puts "eco: [dict size $clock_resized] clock tree buffers sized up for slew, $clock_pin_count clock buffers beside far registers, [llength $clock_over] clock pins over with neither: [lrange $clock_over 0 9]"
+
+# driver buffers
 # Run r13, the first of this stage, left u_core.u_slice2.total_sat_reg/Q at
 # 323.2 fF against 300: repair_design could not resize the scan flops (they
 # were dont_use then), and it did not buffer the long wire next to the driver, which
@@ -163,74 +236,6 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 set_case_analysis 0 [get_ports test_mode]
 set hold_count [repair_hold_endpoints $hold_margin $hold_cell 4 eco_hold]
 puts "eco: $hold_count delay cells on hold endpoints"
-
-# clock pin slew
-# The tree stage holds clock pin slew within 0.15 ns at the slow corner on the
-# placement estimate, but sign-off's extraction of run r20's layout found 29
-# register clock pins over its limit of 0.15 ns at the typical corner (up to
-# 0.212 ns), on leaves whose wires detour. Each tree buffer that drives a clock
-# pin over 0.15 ns at the slow corner on the extracted wires is sized up, at
-# most to sg13g2_buf_16. Sizing comes after every insertion, which needs
-# consistent parasitics.
-set clock_slew_limit 0.15
-set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_resized {}
-
-# Registers far from a leaf buffer that is already the largest get a buffer
-# of their own beside them, since the wire, not the driver, sets their slew.
-set far_sinks {}
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $clock_slew_limit} {
-    continue
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq [lindex $clock_sizes end]} {
-      dict lappend far_sinks [[$iterm getNet] getName] $iterm
-    }
-  }
-}
-set clock_pin_count 0
-dict for {net_name sinks} $far_sinks {
-  set locations [lmap sink $sinks {iterm_location $sink}]
-  set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / [llength $sinks]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / [llength $sinks]}]
-  insert_buffer -net $net_name -load_pins [lmap sink $sinks {$sink getName}] \
-    -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name eco_clock_pin
-  incr clock_pin_count
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set drivers {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $clock_slew_limit} {
-      continue
-    }
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        set index [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-        if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
-          dict set drivers [$inst getName] [list $inst [lindex $clock_sizes [expr {$index + 1}]]]
-        }
-      }
-    }
-  }
-  if {[dict size $drivers] == 0} {
-    break
-  }
-  dict for {name entry} $drivers {
-    lassign $entry inst size
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    dict set clock_resized $name $size
-  }
-}
-set clock_over {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    lappend clock_over [get_full_name $pin]
-  }
-}
-puts "eco: $clock_pin_count clock buffers beside far registers, [dict size $clock_resized] clock tree buffers sized up for slew, [llength $clock_over] clock pins still over: [lrange $clock_over 0 9]"
 
 # legalization of new and resized cells only
 set locked {}
@@ -280,6 +285,13 @@ write_db $build_dir/6_1_eco.odb
 # timing after the eco, on the written database
 extract $build_dir/6_1_eco.odb eco
 lappend summary [timing_summary eco]
+set clock_over_eco {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_slew_limit} {
+    lappend clock_over_eco [get_full_name $pin]
+  }
+}
+lappend summary "eco      [llength $clock_over_eco] register clock pins over $clock_slew_limit ns at either corner, macros aside: [join [lrange $clock_over_eco 0 9] {, }]"
 set violators [electrical_violators]
 lappend summary "eco      [llength $violators] slew or capacitance violations: [join [lrange $violators 0 9] {, }]"
 set handle [open $report_dir/eco.txt w]
@@ -287,9 +299,9 @@ puts $handle [join $summary \n]
 puts $handle "nets buffered at their drivers [dict size $buffered]"
 puts $handle "new or resized cells [llength $changed]"
 puts $handle "delay cells on hold endpoints $hold_count"
-puts $handle "clock buffers beside far registers $clock_pin_count"
 puts $handle "clock tree buffers sized up for slew [dict size $clock_resized]"
-puts $handle "clock pins over the slew limit after sizing [llength $clock_over]"
+puts $handle "clock buffers beside far registers $clock_pin_count"
+puts $handle "clock pins over the slew limit with neither [llength $clock_over]"
 puts $handle "nets routed again [dict size $touched]"
 puts $handle "unrouted nets $unrouted"
 puts $handle "router violations $violations"
