@@ -423,9 +423,14 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 # and the pass brought the mean of all 44 registers, which the falling branch
 # outweighs, to the target. The port registers of the rising branch were then
 # 1.2135 ns ahead of the mean of the port registers at sign-off (limit 1.2).
-# The latencies are therefore read with test_mode at 1, and the midpoint of
-# the earliest and the latest register on a port path below the mux is brought
-# to the target, so that both branches lie within the same distance of it.
+# The latencies are therefore read with test_mode at 1, and for the sample
+# mux the midpoint of the earliest and the latest register on a port path below
+# it is brought to the target, so that both branches lie within the same
+# distance of it. The SPI muxes keep the mean of all their registers: their
+# port registers lay within 0.7 ns of the mean in run r29, and run r31, which
+# aimed the SPI midpoint too, moved the SPI registers 0.3 ns ahead of a lockup
+# latch on a copy of the SPI mux, which missed hold by 0.064 ns in the shift
+# mode at the fast corner.
 
 # registers below a clock mux instance, through buffers and inverters
 proc registers_below {inst} {
@@ -525,8 +530,8 @@ proc on_port_path {inst} {
 # ends in the mux's name) gets its own delay cells, since it has registers of
 # its own below it.
 set test_muxes {
-  smp_clk u_core.u_smp_clock_mux.u_mux
-  spi_sck u_core.u_spi_clock_mux.u_mux
+  smp_clk u_core.u_smp_clock_mux.u_mux midpoint
+  spi_sck u_core.u_spi_clock_mux.u_mux mean
 }
 # The register that drives the spi_miso pad launches on the falling scan
 # clock edge in the shift mode and has 20 ns less the 10 ns output budget for
@@ -560,7 +565,7 @@ if {[llength $scan_loads] > 0} {
 puts "[$pad_register getName] drives the spi_miso pad; [llength $scan_loads] other loads put behind a buffer"
 
 set test_delay_count 0
-foreach {functional_clock mux_name} $test_muxes {
+foreach {functional_clock mux_name aim} $test_muxes {
   set instances {}
   foreach inst [$block getInsts] {
     if {[$inst getName] eq $mux_name || [string match "*_$mux_name" [$inst getName]]} {
@@ -585,9 +590,11 @@ foreach {functional_clock mux_name} $test_muxes {
     }
     # A copy of a mux whose registers are on no port path aims them all.
     set aimed {}
-    foreach iterm $registers {
-      if {[on_port_path [$iterm getInst]]} {
-        lappend aimed $iterm
+    if {$aim eq "midpoint"} {
+      foreach iterm $registers {
+        if {[on_port_path [$iterm getInst]]} {
+          lappend aimed $iterm
+        }
       }
     }
     if {[llength $aimed] == 0} {
@@ -597,9 +604,14 @@ foreach {functional_clock mux_name} $test_muxes {
       set latencies [test_mode_latencies $aimed]
       set first [tcl::mathfunc::min {*}$latencies]
       set last [tcl::mathfunc::max {*}$latencies]
-      set need [expr {$mux_target - ($first + $last) / 2.0}]
-      puts [format "%s tree below %s in test mode (%d registers, %d on port paths): %.3f to %.3f ns, %.3f ns short of its target" \
-        $functional_clock [$test_mux getName] [llength $registers] [llength $aimed] $first $last $need]
+      if {$aim eq "midpoint"} {
+        set aimed_latency [expr {($first + $last) / 2.0}]
+      } else {
+        set aimed_latency [mean $latencies]
+      }
+      set need [expr {$mux_target - $aimed_latency}]
+      puts [format "%s tree below %s in test mode (%d registers, %d aimed): %.3f to %.3f ns, %s %.3f ns, %.3f ns short of its target" \
+        $functional_clock [$test_mux getName] [llength $registers] [llength $aimed] $first $last $aim $aimed_latency $need]
       set cell [delay_step $need]
       if {$need < $balance_tolerance || $cell eq ""} {
         break
