@@ -271,6 +271,33 @@ that decided something is in the file named in the first column.
      - 0 router markers; drc not run
      - 1,196,934
      - every flop paired with the RTL by name, rtl check passed three times under load in 432 to 443 s; 59 spare groups (1.04%), 66,660 decap cells; three SRAM clock offsets further from the aim than in r16
+   * - r29 (``r29_repair_on_built_tree.rst``)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 6796c0d: the repair after the tree times the built tree
+     - +1.003 (shift)
+     - 0
+     - -0.026
+     - 0
+     - clean (main and density decks)
+     - 1,174,501
+     - SIGNOFF FAIL: hold at slow on one endpoint, the port skew row pending with nothing to cover, one clock pin at 209.4 ps; 959 hold delay cells against 2,332
+   * - r30 (``r29_repair_on_built_tree.rst``)
+     - r28's scripts (c4995b7) rebuilt to the final database for each stage's cells
+     - +1.038 (shift)
+     - 0
+     - +0.020
+     - 0
+     - drc not run
+     - 1,196,934
+     - equal to r28 in every figure taken: tree stage, repair report, clocks and slack checks
+   * - r31 (``r31_release_1_2_fixes.rst``)
+     - scripts of 8106a8d to the final database; sign-off checks without the GDS
+     - +0.804 (shift)
+     - 0
+     - -0.064 (shift, fast)
+     - 0
+     - drc not run
+     - 1,187,612 (sign-off's count)
+     - quiet chain ends (pads 0.02 mW, 112.86 mW by the Liberty), port skew 0.977 ns, clock pin slew 90.7 ps; a lockup latch misses hold in shift
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r22 and written again, unchanged, in r24 and r25; later
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r29; later
 runs are compared with it.
