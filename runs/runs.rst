@@ -298,6 +298,15 @@ that decided something is in the file named in the first column.
      - drc not run
      - 1,187,612 (sign-off's count)
      - quiet chain ends (pads 0.02 mW, 112.86 mW by the Liberty), port skew 0.977 ns, clock pin slew 90.7 ps; a lockup latch misses hold in shift
+   * - r32 (``r31_release_1_2_fixes.rst``)
+     - scripts of ba7a9e6 from the tree stage, in r31's folder; sign-off checks without the GDS
+     - +0.791 (shift)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - drc not run
+     - 1,174,897
+     - every check run passes but for the two clocks rows left pending, removed; 112.86 mW by the Liberty, port skew 0.976 ns, clock pin slew 101.9 ps
 
 ``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r29; later
 runs are compared with it.

@@ -80,8 +80,9 @@ ba7a9e6 end the chains on registers that hold still, repair clock pin slew befor
 and aim the sample clock mux's test-mode delay at its port registers. Run r31 checked the first two
 with the sign-off checks that need no GDS: the clocks items pass (port skew 0.977 ns, clock pin
 slew 90.7 ps), the Liberty power falls to 112.86 mW, and a lockup latch missed hold in shift, which
-ba7a9e6 mends (record of r31 and r32). Release 1.2's sign-off run in a fresh clone, its release run
-and its hand-off set have not been made, so the table above is not release 1.2's.
+ba7a9e6 mends: on r32, built with it, every one of those checks passes, slack included (record of
+r31 and r32). Release 1.2's sign-off run in a fresh clone, its release run and its hand-off set
+have not been made, so the table above is not release 1.2's.
 
 ## Known weaknesses
 
@@ -101,6 +102,9 @@ and its hand-off set have not been made, so the table above is not release 1.2's
 - Estimates before routing miss long nets (`u_core.u_slice2.total_sat`, 150 fF placed and 323 fF
   routed in r12). The repair stage on the routed database closes slew and capacitance with
   sign-off's capacitance scale (1.12 slow, 0.88 fast) and 10% on top.
+- The repair stage on the routed database repairs hold under the functional constraints only. A
+  hold miss in shift mode that routing makes stays to sign-off, as a lockup latch's did in r31
+  (record of r31 and r32).
 - Repair stops at positive slack, so the core's worst paths still start at
   `u_core.u_slice1.odd_total_re[15]_reg`, a `sg13g2_sdfrbpq_1` driving 224 fF into four
   `sg13g2_buf_2` (record of r20).
