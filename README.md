@@ -75,20 +75,21 @@ off its scripts of commit 6796c0d in a fresh clone, with the repair after the tr
 tree (record of r29): SIGNOFF FAIL on one hold endpoint at the slow corner (-0.026 ns) and on the
 clocks check, whose clock pin over 150 ps and stale port-skew row are open, and power by the
 Liberty of 121.62 mW against release 1.1's 119.24 mW, because two scan chains end on registers that
-change in every burst cycle and drive their `scan_out` pads (8.6 mW). Commits 4d4aefc, 8106a8d and
-ba7a9e6 end the chains on registers that hold still, repair clock pin slew before the other repairs
-and aim the sample clock mux's test-mode delay at its port registers. Run r31 checked the first two
-with the sign-off checks that need no GDS: the clocks items pass (port skew 0.977 ns, clock pin
-slew 90.7 ps), the Liberty power falls to 112.86 mW, and a lockup latch missed hold in shift, which
-ba7a9e6 mends: on r32, built with it, every one of those checks passes, slack included (record of
-r31 and r32). Release 1.2's sign-off run in a fresh clone, its release run and its hand-off set
-have not been made, so the table above is not release 1.2's.
+change in every burst cycle and drive their `scan_out` pads (8.6 mW). Commits 4d4aefc, 8106a8d,
+37d52f2 and ba7a9e6 end the chains on registers that hold still, repair clock pin slew before the
+other repairs and aim the sample clock mux's test-mode delay at its port registers. Run r31 checked
+them, with the SPI muxes aimed like the sample mux, by the sign-off checks that need no GDS: the
+clocks items pass (port skew 0.977 ns, clock pin slew 90.7 ps), the Liberty power falls to 112.86
+mW, and a lockup latch missed hold in shift, which ba7a9e6 mends: on r32, built with it, every one
+of those checks passes, slack included (record of r31 and r32). Release 1.2's sign-off run in a
+fresh clone, its release run and its hand-off set have not been made, so the releases table has no
+row for it.
 
 ## Known weaknesses
 
 - The sign-off routing check counts the pad cells' bond-pad pins on TopMetal2 as signal nets above
   Metal5. Its top-layer row, the one item of `signoff/pending`, is a fault of the command, and
-  `make check-layout` stands in (pass on r25).
+  `make check-layout` stands in (pass on r29).
 - The sign-off rtl check failed in r24's sign-off run and in r22's first release run, and passed in
   seven other runs on the same netlist and RTL. Both failures had other work beside the command.
   Three loaded runs of the check alone on that netlist passed (record of r26). Its search for
