@@ -1,6 +1,6 @@
-============================================================
+==============================================================
 r31 and r32: release 1.2's open items mended, checked by parts
-============================================================
+==============================================================
 
 Runs r31 and r32 built the working copy's scripts from an empty ``build/`` to the final database
 at 8 threads, beside r29, and ran the sign-off checks that need no GDS on it with ``signoff run
@@ -40,12 +40,13 @@ on its extraction it ended at +0.433 ns of setup and +0.156 ns of hold at the sl
             fail pending/slew/*: nothing fails under the pending row hanoi:clocks:slew/*
             fail pending/port_skew/shift/*: nothing fails under the pending row
 
-Both clock items pass: the shift-mode port skew is 0.977 ns (1.2135 in r28) and the worst register
-clock pin reads 90.7 ps at the typical corner (243.6 in r28). The hold miss is new. The lockup
-latch ``scan_lockup_0_47`` hangs on a copy of the SPI clock mux of its own, which the pass brings
-to the register target, while the midpoint aim moved the SPI registers that feed it 0.3 ns ahead
-of the target. The SPI port registers lay within 0.7 ns of the mean in r29, so the SPI muxes need no
-midpoint: commit ba7a9e6 gives them back the mean of all their registers, read in test mode.
+Both clock items pass: the shift-mode port skew is 0.821 ns at the slow corner (1.2135 in r28) and
+the worst register clock pin reads 90.7 ps at the typical corner (243.6 in r28). The hold miss is
+new. The lockup latch ``scan_lockup_0_47`` hangs on a copy of the SPI clock mux of its own, which
+the pass brings to the register target, while the midpoint aim moved the SPI registers that feed it
+0.3 ns ahead of the target. The SPI port registers lay within 0.7 ns of the mean in r29, so the SPI
+muxes need no midpoint: commit ba7a9e6 gives them back the mean of all their registers, read in test
+mode.
 
 r32 (scripts of commit ba7a9e6)
 ===============================
@@ -64,7 +65,7 @@ of hold at the fast one. The same checks as r31's::
             fail pending/slew/*: nothing fails under the pending row hanoi:clocks:slew/*
             fail pending/port_skew/shift/*: nothing fails under the pending row
 
-Every clock item passes: port skew 0.976 ns in shift, the worst register clock pin 101.9 ps at the
+Every clock item passes: port skew 0.827 ns in shift at the slow corner, the worst register clock pin 101.9 ps at the
 typical corner. The lockup latch holds by +0.055 ns in shift at the fast corner (+0.115 in r29). The
 two pending rows are removed, since nothing fails under them. The final database holds 974 hold
 delay cells and 1,174,897 um2 of cells without spare, decap and fill cells (utilization 52.14%).
@@ -101,8 +102,8 @@ Figures
      - +0.031, +0.031; +0.156, +0.156 ns
    * - Port skew in shift at slow; worst register clock pin slew at typical
      - 1.1745 ns; 209.41 ps
-     - 0.977 ns; 90.7 ps
-     - 0.976 ns; 101.9 ps
+     - 0.821 ns; 90.7 ps
+     - 0.827 ns; 101.9 ps
    * - Cell area (sign-off's count); static IR drop at the sign-off peak (estimate)
      - 1,186,948 um2; 0.726%
      - 1,187,612 um2; 0.724%

@@ -297,7 +297,7 @@ that decided something is in the file named in the first column.
      - 0
      - drc not run
      - 1,187,612 (sign-off's count)
-     - quiet chain ends (pads 0.02 mW, 112.86 mW by the Liberty), port skew 0.977 ns, clock pin slew 90.7 ps; a lockup latch misses hold in shift
+     - quiet chain ends (pads 0.02 mW, 112.86 mW by the Liberty), port skew 0.821 ns in shift, clock pin slew 90.7 ps; a lockup latch misses hold in shift
    * - r32 (``r31_release_1_2_fixes.rst``)
      - scripts of ba7a9e6 from the tree stage, in r31's folder; sign-off checks without the GDS
      - +0.791 (shift)
@@ -306,7 +306,16 @@ that decided something is in the file named in the first column.
      - 0
      - drc not run
      - 1,174,897
-     - every check run passes but for the two clocks rows left pending, removed; 112.86 mW by the Liberty, port skew 0.976 ns, clock pin slew 101.9 ps
+     - every check run passes but for the two clocks rows left pending, removed; 112.86 mW by the Liberty, port skew 0.827 ns in shift, clock pin slew 101.9 ps
+   * - r33 (``r33_signoff_of_main.rst``)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 6c65d66 (flow scripts of ba7a9e6), lock compared
+     - +0.791 (shift)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - clean (main and density decks)
+     - 1,174,897
+     - SIGNOFF OPEN, only the top-layer row open; every own check passes; databases equal r32's; 112.86 mW by the Liberty, port skew 0.827 ns in shift, clock pin slew 101.9 ps
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r29; later
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r33; later
 runs are compared with it.

@@ -24,35 +24,35 @@ able to mark its revision in `ID[3:0]`. The outline, a 3,280 um square die with 
 was fixed at RTL freeze for a utilization of 53%.
 Release 1.1 keeps it, so utilization falls with the cell area.
 
-The figures come from run r29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-6796c0d with `build/` empty (record of r29), with the SRAMs at their counted power. r29 is not a
-release, and it fails two targets below; release 1.1's figures are those of r25 (section
-Releases).
+The figures come from run r33, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+6c65d66 (flow scripts of ba7a9e6) with `build/` empty (record of r33), with the SRAMs at their
+counted power. r33 is not a release, since no release run or hand-off set was made of it; release
+1.1's figures are those of r25 (section Releases).
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r29) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r29) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r29) |
-| Bench runs on RTL | all pass | 17 of 17 items (r29) | `bench` |
-| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r29) | `gatesim` |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r29) | `mutants` |
-| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r29); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal to synthesis (r29); equal to the RTL with `scan_en` at 0 in r29 (1,583 s) and in r25's sign-off and release runs, but the rtl check failed in r24 and in r22's first release run on r22's netlist (record of r25) | `equiv`, `rtl` |
-| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r29) | `placement`, `goals` |
-| Utilization, cells and macros over the core | 53% routed | 52.32%: 1,186,948 um2 of cells, 12,447 um2 of them spare cells, and 2,240,674 um2 of macros (r29) | `placement`, `make cells` |
-| Setup at the slow corner, hold at the fast corner | no negative slack | func +1.437 and +0.031 ns, shift +1.003 and +0.031 ns, bist +1.437 and +0.031 ns; hold at the slow corner -0.026 ns on one endpoint in every mode, a fail (r29) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 1.1745 ns (r29) | `clocks` |
-| Clock pin slew | 150 ps at the typical corner | 209.41 ps at `u_core.u_symbuf.u_sb3.bist_data_q_reg`, one of 8,776 pins, a fail (r29) | `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r29) | `electrical` |
-| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 121.62 mW by the Liberty, 138.73 mW with the counted SRAM power; clock network 24.22 mW (r29, estimates) | `power` |
-| Static IR drop at the sign-off peak | within 1.6% | VDD 0.723% (8.67 mV), VSS 0.726% (8.71 mV), at 138.73 mW (r29, estimate) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.513% (18.15 mV), VSS 1.171%, current density 32.4%, at 144.43 mW; idle and BIST phases pass, worst 0.676% (r29, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 19.8%, a Metal1 VSS strap at (686, 1319) um (r29, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r29) | `make scan-shift` |
-| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r29) | `make four-state` |
-| LVS | clean | clean, 26 of 26 items (r29) | `lvs` |
-| DRC | clean | 0 violations of the main and density decks (r29); 0 of the extra rules on r23's GDS (`make drc-extra`), not run on r29's | `drc` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r33) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r33) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r33) |
+| Bench runs on RTL | all pass | 17 of 17 items (r33) | `bench` |
+| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r33) | `gatesim` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r33) | `mutants` |
+| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r33); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
+| Final netlist against synthesis and RTL | equal | equal to synthesis (r33); equal to the RTL with `scan_en` at 0 in r33 (1,608 s), in r29 and in r25's sign-off and release runs, but the rtl check failed in r24 and in r22's first release run on r22's netlist (record of r25) | `equiv`, `rtl` |
+| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r33) | `placement`, `goals` |
+| Utilization, cells and macros over the core | 53% routed | 52.33%: 1,187,343 um2 of cells, 12,447 um2 of them spare cells, and 2,240,674 um2 of macros (r33) | `placement`, `make cells` |
+| Setup at the slow corner, hold at the fast corner | no negative slack | func +1.227 and +0.031 ns, shift +0.791 and +0.031 ns, bist +1.227 and +0.031 ns; hold at the slow corner +0.156 ns in every mode (r33) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 0.827 ns at the slow corner (r33) | `clocks` |
+| Clock pin slew | 150 ps at the typical corner | 101.86 ps at `u_core.u_fft.u_b1_delay.line[0][9]_reg`, the worst of 8,776 pins (r33) | `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r33) | `electrical` |
+| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 112.86 mW by the Liberty, 129.97 mW with the counted SRAM power; clock network 24.17 mW, pads 0.02 mW (r33, estimates) | `power` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.724% (8.68 mV), VSS 0.712% (8.55 mV), at 129.97 mW (r33, estimate) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.505% (18.06 mV), VSS 1.166%, current density 32.3%, at 141.36 mW; idle and BIST phases pass, worst 0.691% (r33, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 19.9%, a Metal1 VSS strap at (686, 1319) um (r33, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r33) | `make scan-shift` |
+| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r33) | `make four-state` |
+| LVS | clean | clean, 26 of 26 items (r33) | `lvs` |
+| DRC | clean | 0 violations of the main and density decks (r33); 0 of the extra rules on r23's GDS (`make drc-extra`), not run on r33's | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. The worst paths (`make paths`) are in the records of r16 (every mode and
@@ -70,33 +70,30 @@ notes, sections Release 1.0 and Release 1.1.
 
 Release 1.2 adds to the same RTL the means for a metal-only change: 59 spare groups, the metal
 revision field and decap before the first detailed route (Hanoi-CPD specification, sections
-Decoupling and Metal-only changes), and a synthesis that keeps every flop's RTL name. Run r29 signed
-off its scripts of commit 6796c0d in a fresh clone, with the repair after the tree timing the built
-tree (record of r29): SIGNOFF FAIL on one hold endpoint at the slow corner (-0.026 ns) and on the
-clocks check, whose clock pin over 150 ps and stale port-skew row are open, and power by the
-Liberty of 121.62 mW against release 1.1's 119.24 mW, because two scan chains end on registers that
-change in every burst cycle and drive their `scan_out` pads (8.6 mW). Commits 4d4aefc, 8106a8d,
-37d52f2 and ba7a9e6 end the chains on registers that hold still, repair clock pin slew before the
-other repairs and aim the sample clock mux's test-mode delay at its port registers. Run r31 checked
-them, with the SPI muxes aimed like the sample mux, by the sign-off checks that need no GDS: the
-clocks items pass (port skew 0.977 ns, clock pin slew 90.7 ps), the Liberty power falls to 112.86
-mW, and a lockup latch missed hold in shift, which ba7a9e6 mends: on r32, built with it, every one
-of those checks passes, slack included (record of r31 and r32). Release 1.2's sign-off run in a
-fresh clone, its release run and its hand-off set have not been made, so the releases table has no
-row for it.
+Decoupling and Metal-only changes), and a synthesis that keeps every flop's RTL name. Its flow times
+the built tree in every stage after the tree (6796c0d), ends the scan chains on registers that hold
+still in functional use (4d4aefc), repairs clock pin slew on the routed database before its other
+repairs (8106a8d), and aims the test-mode delay ahead of the clock muxes by their registers'
+latencies read in test mode (37d52f2, ba7a9e6). Run r33, the sign-off run of these scripts in a
+fresh clone of 6c65d66, ends SIGNOFF OPEN with only the top-layer row open and every own check
+passing, at 112.86 mW by the Liberty against release 1.1's 119.24 mW (record of r33). The
+slow-corner hold miss and the clock pin over 150 ps of r29, the sign-off of 6796c0d, are gone. No ECO or
+metal-change patch was made for r29's or an earlier layout, so none stays in the tree. Release 1.2's
+release run and hand-off set have not been made, so the releases table has no row for it.
 
 ## Known weaknesses
 
 - The sign-off routing check counts the pad cells' bond-pad pins on TopMetal2 as signal nets above
   Metal5. Its top-layer row, the one item of `signoff/pending`, is a fault of the command, and
-  `make check-layout` stands in (pass on r29).
+  `make check-layout` stands in (pass on r33).
 - The sign-off rtl check failed in r24's sign-off run and in r22's first release run, and passed in
   seven other runs on the same netlist and RTL. Both failures had other work beside the command.
   Three loaded runs of the check alone on that netlist passed (record of r26). Its search for
   registers that names do not pair stops after 30 minutes, and 2,094 of that netlist's RTL
-  registers did not pair by name. From release 1.2 every flop keeps its RTL name.
+  registers did not pair by name. From release 1.2 every flop keeps its RTL name, and the check
+  passed on release 1.2's netlists in r28 (three loaded runs of the check alone), r29 and r33.
 - Mutant 113 (`u_core.u_detect.in_valid` held at 1 as the noise sum's enable, `rtl/hanoi_detect.sv`
-  line 219) survives (r17, r20, r22, r24 and r25). A reading of the RTL, not a proof, finds that it
+  line 219) survives (r17, r20, r22, r24, r25, r29 and r33). A reading of the RTL, not a proof, finds that it
   changes no port in any state reached from reset (Hanoi-CPD release notes, section Release 1.0).
 - Mutant 98 (the detector's `pair_valid` set by the datapath clear) is caught by
   `test=datapath_reset` only from the all-ones start of the mutant check.
@@ -112,13 +109,19 @@ row for it.
 - Flops without a reset hold their reset pin high through shared tie cells (1,306 `sg13g2_tiehi`
   and 16 `sg13g2_tielo` for 9,424 pins in r22).
 - Late clock subtrees keep the core_clk branch's spread at 0.71 ns and slice 1's at 0.42 ns at the
-  slow corner (r22); release 1.2's tree widens the core_clk branch to 0.795 ns and the 813-sink
-  branch from 0.075 to 0.079 ns (r28 and r29, whose tree stages are identical). Four of the eleven SRAM clock offsets lie further from their 1.5 ns aim than
-  in r16, within the 0.1 ns balancing tolerance (record of r20). The macro pass of release 1.2
-  brings seven within 0.012 ns, but slice 2's `u_acc_g1` and symbol buffers 2 and 3 stay further
-  than in r16, at 1.526, 1.411 and 1.429 ns (r28 and r29, after three forms of the pass). The pass judges
-  them on a placement estimate that reads symbol buffers 2 and 3 about 0.05 ns early, and the delay
-  cells step by about 0.2 ns.
+  slow corner (r22); release 1.2's tree widens the core_clk branch to 0.798 ns and the 813-sink
+  branch from 0.075 to 0.079 ns (r33; 0.795 and 0.079 ns in r28 and r29). Four of the eleven SRAM
+  clock offsets lay further from their 1.5 ns aim than in r16, within the 0.1 ns balancing
+  tolerance (record of r20). The macro pass of release 1.2 brings five within 0.005 ns and the FFT
+  delay line and symbol buffers 0 and 1 within 0.031 ns, but slice 2's `u_acc_g1` and symbol
+  buffers 2 and 3 stay further than in r16, at 1.526, 1.421 and 1.422 ns (r33; 1.526, 1.411 and
+  1.429 ns in r28 and r29, after three forms of the pass). The pass judges them on a placement
+  estimate that reads symbol buffers 2 and 3 about 0.05 ns early, and the delay cells step by
+  about 0.2 ns.
+- Chain 2 ends on `u_core.u_symbuf.u_sb3.bist_men_q_reg`, which holds still in functional use but
+  follows symbol buffer 3's BIST memory enable, so the `scan_out[2]` pad switches its board load
+  while BIST runs: the pads take 6.28 mW in each BIST phase against 0.1 mW in r29 (own grid check
+  of r33, estimate).
 - The Booth partial-product code is written twice, in the accumulator and in the FFT multiplier.
 - Verilator applies an asynchronous reset only on its falling edge, so the bench drops `rst_n` once
   after power-up, with `spi_csn` pulsed, to make every reset net fall.
@@ -147,7 +150,7 @@ changes. Results go to `build/`, which may be a link to a folder outside the che
 
 `make signoff` rebuilds the chip, builds the GDS and views with the own checks `scan-shift`,
 `four-state`, `check-layout` and `grid-ir` beside them, then runs the sign-off command alone and
-`check-current` on its IR report, in about three hours from an empty build (2 h 53 min in r29). With
+`check-current` on its IR report, in three to four hours from an empty build (3 h 35 min in r33). With
 `SIGNOFF_FLAGS=--record` it writes the figures to `runs/signoff.csv`. The kit's extra drc rules,
 whose largest deck runs 2.6 hours on one thread, are left out as at a release, and
 `make drc-extra` runs them alone. Own checks never rebuild a database. Each has a self-test target
