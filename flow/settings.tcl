@@ -116,9 +116,13 @@ set chain_end_quiet {
 
 # power grid
 set rail_width 0.44
+# TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+# need 5 um between them (the kit's rule TM2.bR). The ring's sides are 10 um
+# wide, and the north TopMetal2 strap ends 0.46 um inside the core, so both
+# the ring spacing and its offset from the core are 5.5 um.
 set ring_width 10.0
-set ring_spacing 4.0
-set ring_core_offset 4.5
+set ring_spacing 5.5
+set ring_core_offset 5.5
 set topmetal1_width 6.0
 set topmetal1_pitch 75.6
 set topmetal1_offset 20.0
