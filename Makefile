@@ -31,7 +31,7 @@ PLACED := $(BUILD_DIR)/3_5_place_repaired.odb
   ci-function ci-place ci-early ci-floorplan drc-extra cts global-route route eco final gds views \
   netlist scan-shift four-state scan-shift-selftest four-state-selftest \
   check-layout check-current grid-ir activity check-layout-selftest check-current-selftest \
-  grid-ir-selftest signoff image paths density metal-density cells handoff clean FORCE
+  grid-ir-selftest drc-tm2 drc-tm2-selftest signoff image paths density metal-density cells handoff clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -460,7 +460,8 @@ image: $(BUILD_DIR)/final.odb
 # The own checks run beside the GDS stage and the views, and the command runs
 # after them on an otherwise idle machine. Its rtl check failed twice with the
 # own checks beside it, on builds on which it passed alone (runs r22 and r24).
-# check-current reads the command's IR report, so it runs last.
+# check-current reads the command's IR report, so it runs last, beside
+# drc-tm2, which reads the GDS.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift four-state check-layout grid-ir
@@ -483,9 +484,31 @@ signoff:
 	else \
 	  $(SIGNOFF) run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	  $(MAKE) --no-print-directory check-current || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory drc-tm2 || failed=$$((failed + 1)); \
 	fi; \
 	echo "sign-off and own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# spacing beside wide TopMetal2 lines
+# TM2.bR is one of the kit's recommended rules, which the sign-off command's
+# drc leaves out. The check runs it with the kit's deck and as the kit's rule
+# table states it.
+drc-tm2: $(BUILD_DIR)/final.gds
+	$(call phys_step,drc_tm2,$(PYTHON) scripts/drc_tm2.py --gds $(BUILD_DIR)/final.gds --top $(DESIGN) \
+	  --out $(PHYS_DIR)/drc_tm2)
+
+drc-tm2-selftest:
+	@mkdir -p $(PHYS_DIR)/cases
+	$(PYTHON) tests/cases/drc/tm2_spacing.py wide_beside_wide $(PHYS_DIR)/cases/tm2_wide_beside_wide.gds
+	$(PYTHON) tests/cases/drc/tm2_spacing.py narrow_beside_wide $(PHYS_DIR)/cases/tm2_narrow_beside_wide.gds
+	$(call phys_selftest,drc_tm2_wide_beside_wide,$(PYTHON) scripts/drc_tm2.py \
+	  --gds $(PHYS_DIR)/cases/tm2_wide_beside_wide.gds --top $(DESIGN) --out $(PHYS_DIR)/cases/tm2_wide_beside_wide,FAIL TM2.bR as stated: 1 markers)
+	$(call phys_selftest,drc_tm2_narrow_beside_wide,$(PYTHON) scripts/drc_tm2.py \
+	  --gds $(PHYS_DIR)/cases/tm2_narrow_beside_wide.gds --top $(DESIGN) --out $(PHYS_DIR)/cases/tm2_narrow_beside_wide,FAIL kit deck TM2.bR: 1 markers)
+	$(call phys_selftest,drc_tm2_missing,$(PYTHON) scripts/drc_tm2.py \
+	  --gds $(PHYS_DIR)/cases/no_such.gds --top $(DESIGN) --out $(PHYS_DIR)/cases/tm2_missing,no such file)
+	$(call phys_selftest,drc_tm2_wrong_top,$(PYTHON) scripts/drc_tm2.py \
+	  --gds $(PHYS_DIR)/cases/tm2_wide_beside_wide.gds --top no_such_cell --out $(PHYS_DIR)/cases/tm2_wrong_top,holds no cell no_such_cell)
 
 # the kit's extra drc rules
 # The whole run leaves them out (see the sign-off configuration). This runs

@@ -305,6 +305,11 @@ Open items
   the symbol-2 burst's worst VDD drop arises near that rail end (record of r21). Six VDD strap ends
   on TopMetal2 stay short of the ring, where the VSS pad connections leave no room.
 * The sign-off rtl check gave two results on the same netlist and RTL (section Sign-off rtl check).
+* The settings of releases 1.0 and 1.1 put the ring's TopMetal2 sides 4 um apart, and those of
+  release 1.1, whose TopMetal2 straps are 12 um wide, the north strap 4.96 um from the ring. Both
+  break the kit's recommended rule TM2.bR (5 um beside a line wider than 5 um over a run of more
+  than 50 um) along the north and south sides. The sign-off drc does not run that rule; ``make
+  drc-tm2`` checks it.
 
 Sign-off rtl check
 ------------------

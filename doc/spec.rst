@@ -840,6 +840,10 @@ macros' Metal4 supply pins and join TopMetal1. TopMetal2 straps run across TopMe
 and TopMetal2 ring in the 40 um gap joins the supply pads. No signal is routed above Metal5. Because
 the west side has no core supply pad, the north and south supply pads are placed toward the west.
 
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um keep 5 um between them
+(the kit's recommended rule TM2.bR). The ring's sides are 10 um wide, so they lie 5.5 um apart and
+5.5 um outside the core, where the last TopMetal2 strap can end 0.5 um inside the core's edge.
+
 The TopMetal2 straps carry the current of the east supply pads and of the ring's west side across
 the core, so each strap is drawn on over the ring's TopMetal1 side of its own net and joined to it
 by a TopVia2 array. Where the other supply's pad connections cross the ring, the strap end keeps the
