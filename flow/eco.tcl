@@ -102,11 +102,53 @@ set violators [electrical_violators]
 lappend summary "routed   [llength $violators] slew or capacitance violations: [join [lrange $violators 0 9] {, }]"
 puts [join $summary \n]
 
-# cells before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+# legalization of new and resized cells only
+# The wires of every net on a new or resized cell are then routed again.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
+
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [list $changed $touched]
+}
+
+# cells before the repair
+set before [cell_masters]
 
 # repair
 remove_plain_fill
@@ -198,36 +240,42 @@ puts "eco: [dict size $clock_resized] clock tree buffers sized up for slew, $clo
 # gets a buffer beside its driver that takes all its loads. Brackets are
 # escaped in instance names only, since a macro's bus pin keeps its index.
 set driver_buffer sg13g2_buf_4
-set violating_nets {}
-foreach entry $violators {
-  set name [lindex $entry 2]
-  set slash [string last / $name]
-  set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-  set iterm [sta::sta_to_db_pin [get_pins $instance/[string range $name [expr {$slash + 1}] end]]]
-  dict set violating_nets [[$iterm getNet] getName] [$iterm getNet]
-}
-set buffered {}
-dict for {net_name net} $violating_nets {
-  if {[llength [$net getBTerms]] > 0} {
-    continue
+proc buffer_drivers {violators} {
+  global driver_buffer
+  set block [ord::get_db_block]
+  set violating_nets {}
+  foreach entry $violators {
+    set name [lindex $entry 2]
+    set slash [string last / $name]
+    set instance [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [sta::sta_to_db_pin [get_pins $instance/[string range $name [expr {$slash + 1}] end]]]
+    dict set violating_nets [[$iterm getNet] getName] [$iterm getNet]
   }
-  set driver NULL
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver $pin
-    } elseif {[$pin isInputSignal]} {
-      lappend loads [$pin getName]
+  set buffered {}
+  dict for {net_name net} $violating_nets {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
     }
+    set driver NULL
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      } elseif {[$pin isInputSignal]} {
+        lappend loads [$pin getName]
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "net $net_name has no driver"
+    }
+    lassign [iterm_location $driver] x y
+    insert_buffer -net $net_name -load_pins $loads -buffer_cell $driver_buffer \
+      -location [list $x $y] -buffer_name eco_driver
+    dict set buffered $net_name [$driver getName]
   }
-  if {$driver eq "NULL"} {
-    error "net $net_name has no driver"
-  }
-  lassign [iterm_location $driver] x y
-  insert_buffer -net $net_name -load_pins $loads -buffer_cell $driver_buffer \
-    -location [list $x $y] -buffer_name eco_driver
-  dict set buffered $net_name [$driver getName]
+  return $buffered
 }
+set buffered [buffer_drivers $violators]
 puts "eco: [dict size $buffered] nets buffered at their drivers: [dict values $buffered]"
 
 # test_mode is freed for repair_design, as in the earlier stages.
@@ -237,40 +285,8 @@ set_case_analysis 0 [get_ports test_mode]
 set hold_count [repair_hold_endpoints $hold_margin $hold_cell 4 eco_hold]
 puts "eco: $hold_count delay cells on hold endpoints"
 
-# legalization of new and resized cells only
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+lassign [legalize_changed $before] changed touched
 puts "eco: [llength $changed] new or resized cells"
-
-# The wires of every net on a new or resized cell are routed again.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
-}
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
@@ -294,9 +310,38 @@ foreach pin [sta::all_registers -clock_pins] {
 lappend summary "eco      [llength $clock_over_eco] register clock pins over $clock_slew_limit ns at either corner, macros aside: [join [lrange $clock_over_eco 0 9] {, }]"
 set violators [electrical_violators]
 lappend summary "eco      [llength $violators] slew or capacitance violations: [join [lrange $violators 0 9] {, }]"
+
+# closing rounds
+# repair_design judges the nets on estimated wires, and the stage's routing
+# moves nets, or their neighbours, that lay just under a limit on the routed
+# wires. Each net still over a limit on the extraction of the written
+# database is buffered at its driver, and the new cells are legalized and
+# their nets routed and extracted again, for up to close_rounds rounds.
+set close_rounds 2
+set close_buffered 0
+for {set round 1} {$round <= $close_rounds && [llength $violators] > 0} {incr round} {
+  set before [cell_masters]
+  remove_plain_fill
+  global_route -start_incremental
+  set round_buffered [buffer_drivers $violators]
+  incr close_buffered [dict size $round_buffered]
+  puts "eco: closing round $round: [dict size $round_buffered] nets buffered at their drivers: [dict values $round_buffered]"
+  lassign [legalize_changed $before] round_changed round_touched
+  global_route -end_incremental
+  place_fillers
+  route_with_antennas eco_close$round
+  lassign [route_checks eco_close$round] unrouted violations
+  check_spares
+  write_db $build_dir/6_1_eco.odb
+  extract $build_dir/6_1_eco.odb close$round
+  lappend summary [timing_summary close$round]
+  set violators [electrical_violators]
+  lappend summary "close$round   [llength $violators] slew or capacitance violations: [join [lrange $violators 0 9] {, }]"
+}
 set handle [open $report_dir/eco.txt w]
 puts $handle [join $summary \n]
 puts $handle "nets buffered at their drivers [dict size $buffered]"
+puts $handle "nets buffered at their drivers in closing rounds $close_buffered"
 puts $handle "new or resized cells [llength $changed]"
 puts $handle "delay cells on hold endpoints $hold_count"
 puts $handle "clock tree buffers sized up for slew [dict size $clock_resized]"
