@@ -493,7 +493,7 @@ signoff:
 # TM2.bR is one of the kit's recommended rules, which the sign-off command's
 # drc leaves out. The check runs it with the kit's deck and as the kit's rule
 # table states it.
-drc-tm2: $(BUILD_DIR)/final.gds
+drc-tm2:
 	$(call phys_step,drc_tm2,$(PYTHON) scripts/drc_tm2.py --gds $(BUILD_DIR)/final.gds --top $(DESIGN) \
 	  --out $(PHYS_DIR)/drc_tm2)
 

@@ -316,6 +316,15 @@ that decided something is in the file named in the first column.
      - clean (main and density decks)
      - 1,174,897
      - SIGNOFF OPEN, only the top-layer row open; every own check passes; databases equal r32's; 112.86 mW by the Liberty, port skew 0.827 ns in shift, clock pin slew 101.9 ps
+   * - r34 (``r34_ring_spacing.rst``)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 5ee67c5 (ring 5.5 um apart), lock compared
+     - +0.790 (shift)
+     - 0
+     - +0.013 (fast)
+     - 0
+     - clean (main and density decks); TM2.bR 0 markers (``make drc-tm2``)
+     - 1,187,307 (sign-off's count)
+     - SIGNOFF FAIL on electrical: the repair stage left 2 pins over slew and 1 over capacitance at slow; the top-layer row open; every own check passes
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r33; later
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r34; later
 runs are compared with it.

@@ -150,8 +150,11 @@ changes. Results go to `build/`, which may be a link to a folder outside the che
 
 `make signoff` rebuilds the chip, builds the GDS and views with the own checks `scan-shift`,
 `four-state`, `check-layout` and `grid-ir` beside them, then runs the sign-off command alone and
-`check-current` on its IR report, in three to four hours from an empty build (3 h 35 min in r33). With
-`SIGNOFF_FLAGS=--record` it writes the figures to `runs/signoff.csv`. The kit's extra drc rules,
+`check-current` on its IR report and `drc-tm2` on the GDS, in three to four hours from an empty
+build (3 h 35 min in r33). `make drc-tm2` runs the kit's recommended rule TM2.bR (5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um), which the sign-off command's drc
+leaves out, both with the kit's deck and as the kit's rule table states it. With
+`SIGNOFF_FLAGS=--record`, `make signoff` writes the figures to `runs/signoff.csv`. The kit's extra drc rules,
 whose largest deck runs 2.6 hours on one thread, are left out as at a release, and
 `make drc-extra` runs them alone. Own checks never rebuild a database. Each has a self-test target
 (for example `make scan-shift-selftest`) that passes only when the check fails on a broken input.
