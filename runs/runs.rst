@@ -325,6 +325,15 @@ that decided something is in the file named in the first column.
      - clean (main and density decks); TM2.bR 0 markers (``make drc-tm2``)
      - 1,187,307 (sign-off's count)
      - SIGNOFF FAIL on electrical: the repair stage left 2 pins over slew and 1 over capacitance at slow; the top-layer row open; every own check passes
+   * - r35 (``r35_closing_rounds.rst``)
+     - r34's routed database through the repair stage of e542c31 (closing rounds), final, GDS and the sign-off command by hand
+     - +0.790 (shift)
+     - 0
+     - +0.013 (fast)
+     - 0
+     - clean (main and density decks); TM2.bR 0 markers (``make drc-tm2``)
+     - 1,187,336 (sign-off's count)
+     - SIGNOFF OPEN, only the top-layer row open; one closing round buffers two nets and leaves 0 pins over; grid-ir not run
 
-``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r34; later
+``runs/signoff.csv`` holds the main figures written by ``signoff run --record`` in run r35; later
 runs are compared with it.

@@ -24,35 +24,37 @@ able to mark its revision in `ID[3:0]`. The outline, a 3,280 um square die with 
 was fixed at RTL freeze for a utilization of 53%.
 Release 1.1 keeps it, so utilization falls with the cell area.
 
-The figures come from run r33, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-6c65d66 (flow scripts of ba7a9e6) with `build/` empty (record of r33), with the SRAMs at their
-counted power. r33 is not a release, since no release run or hand-off set was made of it; release
-1.1's figures are those of r25 (section Releases).
+The figures come from run r35 (record of r35): the routed database of r34, `make signoff` of commit
+5ee67c5 in a fresh clone (record of r34), taken through the repair stage of e542c31, the final and
+GDS stages, the sign-off command and the own checks by hand. The own grid check in five windows is
+r34's, since it was not run on r35. Power figures use the SRAMs' counted power. Neither run is a
+release, since no release run or hand-off set was made; release 1.1's figures are those of r25
+(section Releases).
 
 | Target | Required | Result | Source |
 | --- | --- | --- | --- |
-| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r33) |
-| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r33) |
-| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r33) |
-| Bench runs on RTL | all pass | 17 of 17 items (r33) | `bench` |
-| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r33) | `gatesim` |
-| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r33) | `mutants` |
-| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r33); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
-| Final netlist against synthesis and RTL | equal | equal to synthesis (r33); equal to the RTL with `scan_en` at 0 in r33 (1,608 s), in r29 and in r25's sign-off and release runs, but the rtl check failed in r24 and in r22's first release run on r22's netlist (record of r25) | `equiv`, `rtl` |
-| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r33) | `placement`, `goals` |
-| Utilization, cells and macros over the core | 53% routed | 52.33%: 1,187,343 um2 of cells, 12,447 um2 of them spare cells, and 2,240,674 um2 of macros (r33) | `placement`, `make cells` |
-| Setup at the slow corner, hold at the fast corner | no negative slack | func +1.227 and +0.031 ns, shift +0.791 and +0.031 ns, bist +1.227 and +0.031 ns; hold at the slow corner +0.156 ns in every mode (r33) | `slack` |
-| Port registers near the mean clock arrival | 1.2 ns in shift | 0.827 ns at the slow corner (r33) | `clocks` |
-| Clock pin slew | 150 ps at the typical corner | 101.86 ps at `u_core.u_fft.u_b1_delay.line[0][9]_reg`, the worst of 8,776 pins (r33) | `clocks` |
-| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r33) | `electrical` |
-| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 112.86 mW by the Liberty, 129.97 mW with the counted SRAM power; clock network 24.17 mW, pads 0.02 mW (r33, estimates) | `power` |
-| Static IR drop at the sign-off peak | within 1.6% | VDD 0.724% (8.68 mV), VSS 0.712% (8.55 mV), at 129.97 mW (r33, estimate) | `ir` |
-| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.505% (18.06 mV), VSS 1.166%, current density 32.3%, at 141.36 mW; idle and BIST phases pass, worst 0.691% (r33, estimates); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
-| Current density at the sign-off peak | 56% of the LEF limits | 19.9%, a Metal1 VSS strap at (686, 1319) um (r33, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
-| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r33) | `make scan-shift` |
-| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r33) | `make four-state` |
-| LVS | clean | clean, 26 of 26 items (r33) | `lvs` |
-| DRC | clean | 0 violations of the main and density decks (r33); 0 of the extra rules on r23's GDS (`make drc-extra`), not run on r33's | `drc` |
+| Processing, buffering of a block's last sample to the last decision | at most 2,250 cycles | 2,210 cycles | bench `test=workload` (r35) |
+| First report word after buffering | exactly 2,400 cycles | 2,400 cycles | bench `test=workload` (r35) |
+| Dropped samples in the sustained run | 0 | 0 | bench `test=workload` (r35) |
+| Bench runs on RTL | all pass | 17 of 17 items (r35) | `bench` |
+| Bench runs on the synthesized and final netlists, BIST included | all pass | 24 of 24 items, each from three random starts and all ones (r35) | `gatesim` |
+| Mutants caught, all modules and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r35) | `mutants` |
+| RTL coverage, lines and branches | 90% each | pass, 17 of 17 items (r35); 100% of 1,263 lines and 100% of 400 branches with 8 written exclusions on the same RTL and bench (r17) | `coverage` |
+| Final netlist against synthesis and RTL | equal | equal to synthesis (r35); equal to the RTL with `scan_en` at 0 in r35 (1,685 s), r34, r33, r29 and in r25's sign-off and release runs, but the rtl check failed in r24 and in r22's first release run on r22's netlist (record of r25) | `equiv`, `rtl` |
+| Die area | at most 10,758,400 um2 | 10,758,400 um2 (3,280 by 3,280 um); core 6,550,784 um2 (r35) | `placement`, `goals` |
+| Utilization, cells and macros over the core | 53% routed | 52.33%: 1,187,336 um2 of cells and 2,240,674 um2 of macros (r35); 12,447 um2 of spare cells (r33) | `placement`, `make cells` |
+| Setup at the slow corner, hold at the fast corner | no negative slack | func +1.264 and +0.013 ns, shift +0.790 and +0.013 ns, bist +1.264 and +0.013 ns; hold at the slow corner +0.129 ns in every mode (r35) | `slack` |
+| Port registers near the mean clock arrival | 1.2 ns in shift | 0.824 ns at the slow corner (r35) | `clocks` |
+| Clock pin slew | 150 ps at the typical corner | 92.62 ps at `u_core.u_fft.u_b1_delay.line[26][6]_reg`, the worst of 8,776 pins (r35) | `clocks` |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over in every mode and corner (r35); 2 over slew and 1 over capacitance at the slow corner in r34, before the repair stage's closing rounds | `electrical` |
+| Power in the sign-off window, symbol-3 burst | not above release 1.0's 134.4 mW by the Liberty | 129.95 mW with the counted SRAM power, clock network 24.13 mW, pads 0.02 mW (r35, estimates); 112.86 mW by the Liberty (r33) | `power` |
+| Static IR drop at the sign-off peak | within 1.6% | VDD 0.724% (8.68 mV), VSS 0.712% (8.54 mV), at 129.95 mW (r35, estimate) | `ir` |
+| Own IR drop and current density, symbol-2 burst, idle and BIST phases | 1.6% and 56% of the LEF limits | symbol-2 burst VDD 1.507% (18.08 mV), VSS 1.167%, current density 32.4%, at 141.37 mW; idle and BIST phases pass, worst 0.692% (r34, estimates; not run on r35); 1.703% VDD on the grid of cf82939 (r20) | `make grid-ir` |
+| Current density at the sign-off peak | 56% of the LEF limits | 19.6%, a Metal1 VSS strap at (686, 1319) um (r35, estimate); 55.0% on the grid of cf82939 (r20) | `make check-current` |
+| Scan chains, flush at the shift clock | every chain, balanced within 5% | 4 chains of 2,192 to 2,193 flops, spread 0.05%, pass (r35) | `make scan-shift` |
+| Four-state run after reset | no unknown output | 23 outputs, 0 unknown over 1,000 samples (r35) | `make four-state` |
+| LVS | clean | clean, 26 of 26 items (r35) | `lvs` |
+| DRC | clean | 0 violations of the main and density decks (r35); 0 markers of the kit's recommended rule TM2.bR (r34 and r35, `make drc-tm2`); 0 of the extra rules on r23's GDS (`make drc-extra`), not run since | `drc` |
 
 The 822 markers where a bond pad meets its I/O cell lie inside the kit's black boxes and are not
 counted by the drc check. The worst paths (`make paths`) are in the records of r16 (every mode and
@@ -81,19 +83,27 @@ slow-corner hold miss and the clock pin over 150 ps of r29, the sign-off of 6796
 metal-change patch was made for r29's or an earlier layout, so none stays in the tree. Release 1.2's
 release run and hand-off set have not been made, so the releases table has no row for it.
 
+The ring's TopMetal2 sides lay 4 um apart in releases 1.0 and 1.1 and in every run up to r33, and
+in release 1.1 the north TopMetal2 strap lay 4.96 um from the ring: both break the kit's
+recommended rule TM2.bR (5 um beside a line wider than 5 um over a run of more than 50 um), which
+the sign-off command's drc does not run. Since 5ee67c5 the ring's sides lie 5.5 um apart and 5.5 um
+outside the core, and `make drc-tm2` passed on the GDS of r34 and r35. The layout under the ring
+changed with it, and the repair stage of r34 left three pins over a slew or capacitance limit;
+since e542c31 its closing rounds buffer such nets and route them again (records of r34 and r35).
+
 ## Known weaknesses
 
 - The sign-off routing check counts the pad cells' bond-pad pins on TopMetal2 as signal nets above
   Metal5. Its top-layer row, the one item of `signoff/pending`, is a fault of the command, and
-  `make check-layout` stands in (pass on r33).
+  `make check-layout` stands in (pass on r35).
 - The sign-off rtl check failed in r24's sign-off run and in r22's first release run, and passed in
   seven other runs on the same netlist and RTL. Both failures had other work beside the command.
   Three loaded runs of the check alone on that netlist passed (record of r26). Its search for
   registers that names do not pair stops after 30 minutes, and 2,094 of that netlist's RTL
   registers did not pair by name. From release 1.2 every flop keeps its RTL name, and the check
-  passed on release 1.2's netlists in r28 (three loaded runs of the check alone), r29 and r33.
+  passed on release 1.2's netlists in r28 (three loaded runs of the check alone), r29, r33, r34 and r35.
 - Mutant 113 (`u_core.u_detect.in_valid` held at 1 as the noise sum's enable, `rtl/hanoi_detect.sv`
-  line 219) survives (r17, r20, r22, r24, r25, r29 and r33). A reading of the RTL, not a proof, finds that it
+  line 219) survives (r17, r20, r22, r24, r25, r29, r33, r34 and r35). A reading of the RTL, not a proof, finds that it
   changes no port in any state reached from reset (Hanoi-CPD release notes, section Release 1.0).
 - Mutant 98 (the detector's `pair_valid` set by the datapath clear) is caught by
   `test=datapath_reset` only from the all-ones start of the mutant check.
