@@ -96,10 +96,10 @@ since e542c31 its closing rounds buffer such nets and route them again (records 
 - The sign-off routing check counts the pad cells' bond-pad pins on TopMetal2 as signal nets above
   Metal5. Its top-layer row, the one item of `signoff/pending`, is a fault of the command, and
   `make check-layout` stands in (pass on r35).
-- The flow scripts of main, those of e542c31, have not been taken through one `make signoff` in a fresh clone.
-  Run r35 ran their repair stage on r34's routed database and the rest by hand; the own grid check
-  in five windows, the views and the kit's extra drc rules were not run on its layout (record of
-  r35).
+- The flow scripts of main, those of e542c31, have not been taken through one `make signoff` in a
+  fresh clone. Run r35 ran their repair stage on r34's routed database and the rest by hand; the
+  own grid check in five windows, the views and the kit's extra drc rules were not run on its
+  layout (record of r35).
 - The sign-off rtl check failed in r24's sign-off run and in r22's first release run, and passed in
   seven other runs on the same netlist and RTL. Both failures had other work beside the command.
   Three loaded runs of the check alone on that netlist passed (record of r26). Its search for
