@@ -58,7 +58,7 @@ the own checks read. The rebuilt floorplan and power grid databases equal those 
 the run copied, byte for byte. The rebuild ran beside the grid checks of the last window and the
 first four minutes of the sign-off command, whose rtl check passed. ``make drc-tm2`` has no
 prerequisite since then, so that, like the other own checks, it never rebuilds a database.
-``make drc-tm2`` then ran alone on the run's GDS in 99 s.
+``make drc-tm2`` then ran on the run's GDS in 99 s, beside the sign-off command.
 
 Verdict
 =======
