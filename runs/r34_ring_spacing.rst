@@ -55,8 +55,8 @@ holds the paths of its inputs; it was stopped in global routing. It rewrote ``2_
 to ``4_3_shift_hold.odb`` and the tree stage's reports. The routed, repaired and final databases,
 the GDS, the netlist and the views are this run's own, and they are what the sign-off command and
 the own checks read. The rebuilt floorplan and power grid databases equal those of the folder that
-the run copied, byte for byte. The rebuild ran beside the grid checks of the last window and the
-first four minutes of the sign-off command, whose rtl check passed. ``make drc-tm2`` has no
+the run copied, byte for byte. The rebuild ran beside the grid checks of the last two windows and the
+first eight minutes of the sign-off command, whose rtl check passed. ``make drc-tm2`` has no
 prerequisite since then, so that, like the other own checks, it never rebuilds a database.
 ``make drc-tm2`` then ran on the run's GDS in 99 s, beside the sign-off command.
 
